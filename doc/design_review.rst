@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and read only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second set of cases came
+later from a reading of the plan and the requirements. Each row below gives
+the failing case, the fix that went into the Interface of the early-skip
+decision engine or the plan, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 4K row took 390 cycles per CTU, because extra fill beats loaded
+       columns outside the picture and a row change refilled the ring.
+     - high
+     - Reads are clamped into the picture as well as to +-24, so a row needs
+       exactly its ``4n`` strips, and the next row's strips load as the last
+       pairs release theirs.
+     - ``workload`` prints ``cycles_per_ctu`` (goal 384) and ``row_cycles``
+   * - R2
+     - A reset in mid-row followed by a replay read above contexts that the
+       cut row had already overwritten, and a cut configuration packet mixed
+       two tables.
+     - high
+     - After every reset the core loads the whole configuration and restarts
+       every slot at a row with ``first_row``.
+     - ``reset``
+   * - R3
+     - A registered ``dec_ready`` offered a decision again in the cycle after
+       it was taken.
+     - high
+     - ``dec_ready`` drives the output register load and the FIFO pop
+       directly.
+     - ``stalls`` (random ``dec_ready``, each decision counted once)
+   * - R4
+     - Registered readies stayed high one cycle into reset and low one cycle
+       after it.
+     - medium
+     - The next state of every ready and of ``dec_valid`` includes the raw
+       ``rst_n``.
+     - ``reset`` (valid high across entry, access in the first cycle after)
+   * - R5
+     - The bottom CTU row of a 2160-line picture has two block rows below the
+       picture, and a fetch that skipped them would shift the source stream.
+     - medium
+     - The engine always takes whole CTUs; the core pads them and drops their
+       decisions.
+     - ``bottom``
+   * - R6
+     - A pause before block (i, j) let block (i + 1, j - 1) overwrite the
+       above context that (i, j) still had to read.
+     - medium
+     - Two context registers per block row, selected by block-column parity.
+     - ``stalls`` (pauses of 12 cycles or more before blocks in rows 1 to 7)
+   * - R7
+     - A model clamping at +-32 read other columns than an engine clamping at
+       +-24.
+     - medium
+     - The Interface fixes the clamp and its order.
+     - ``clamp``
+   * - R8
+     - A memory clock pin hung on a finished leaf broke the clock slew limit
+       and delayed its flops.
+     - medium
+     - Memory clock pins are sinks that the tree builder balances, within
+       30 ps of the registers' mean.
+     - clock tree stage report (memory clock arrival and slew at TT)
+   * - R9
+     - The standing context memories fit the core height only while cells
+       and taps take at least 7,092 um2.
+     - medium
+     - The first synthesis decides ``KEPT_COEFFS`` within 6 to 12 so that
+       they fit; there is no rotated fallback (see S6).
+     - floorplan stage report of the core height margin
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With fill phases after every pair, the last pairs of a frame's last row
+       waited for the next frame's strips, which need this frame's decisions.
+     - high
+     - There are no fill phases. A pair waits only for the strips it reads,
+       and the last pairs of a row read none that are not yet in.
+     - every run but ``workload`` ends its last row with no further fill
+   * - S2
+     - Preloading four strips of the next row put the fill one strip ahead,
+       and strip 8 replaced strip 0 while pair 5 could still read it.
+     - high
+     - One rule: a strip is written only after the last read of the last
+       pair that can use the strip it replaces, enforced by ring credits.
+     - ``clamp`` (leftward vectors in rows 6 and 7 with fill offered every
+       cycle), ``workload``, and an RTL assertion
+   * - S3
+     - Two CTUs of one row with different reference indices share one window
+       strip, so one of them reads the wrong picture.
+     - medium
+     - A row uses one reference index. An above context with another index is
+       unavailable.
+     - ``slots`` (a continuation row with another index)
+   * - S4
+     - The candidate vector, the carried vector and the cost class had no
+       definition, so model and RTL could differ.
+     - high
+     - The Interface defines the pick order, the carried vector and the cost
+       class.
+     - every run (decisions compared bit for bit)
+   * - S5
+     - One dead-zone offset added before a QP-dependent shift is a different
+       fraction of a step at every QP.
+     - medium
+     - The offset is loaded as a fraction of a step (1/512 units) and shifted
+       by ``qp/6`` in the quantizer.
+     - ``zero`` and ``config`` (QP 0 to 51)
+   * - S6
+     - The fallback rotated the context memories by 90 degrees, which a FinFET
+       process does not allow.
+     - medium
+     - The fallback is removed. If the upright memories do not fit, a larger
+       ``KEPT_COEFFS`` is chosen.
+     - floorplan stage report; the floorplan check rejects R90 and R270

@@ -1,0 +1,185 @@
+Early-skip decision engine: plan
+================================
+
+The engine decides HEVC skip for every 8x8 coding unit of a CTU row ahead of
+motion search. For each 4x4 block it picks a candidate vector from the left
+and above contexts, reads the prediction from a reference window held in
+eight SRAM banks, transforms and quantizes the residual, estimates its rate,
+and adds energy minus lambda times rate into the 8x8 margin. A block whose
+margin ends below the per-QP offset, or whose kept levels are all zero, is
+skipped. The block is hardened once, flat on ASAP7, and placed four times in
+the encoder. It has one clock (``clk``, 937.5 ps), one synchronous reset
+(``rst_n``) and two modes, ``func`` and ``shift``.
+
+The ports, streams, function and reset behaviour are specified in the
+Interface of the early-skip decision engine. This document covers how the
+engine meets them.
+
+Processing order
+----------------
+
+A CTU processed alone cannot reach 384 cycles. Each 8x8 block needs its left
+and above neighbours' results, so the chain from the top-left block of a CTU
+to its bottom-right block is 15 blocks long. With about 16 cycles from a
+block's issue to its result, a lone CTU would idle about 60 issue cycles at
+each end. We therefore run one wavefront along the whole CTU row, issuing
+diagonal ``d = i + j`` after diagonal, eight blocks a diagonal in steady
+state, four 4x4 blocks a block.
+
+A block's right neighbour issues 32 cycles after it and its lower neighbour 36
+cycles after it, so the wavefront never waits on a result in the middle of a
+row. At the ends of a row the diagonals are short and the scheduler waits on
+the scoreboard (below). In the middle of a row a diagonal holds blocks of at
+most two CTUs, so the engine keeps two CTU parameter sets.
+
+Window ring and fill schedule
+-----------------------------
+
+The window is a ring of eight 16-column strips (128 columns) by 128 rows.
+Rows are ``-32`` to ``+95`` around the top of the CTU row. The rounded
+vector is clamped to -24..+24 horizontally and -32..+32 vertically, and the
+column is then clamped into the picture. Pair ``p`` (diagonals ``2p`` and
+``2p + 1``) covers block columns ``2p - 7`` to ``2p + 1``, so it reads columns
+``16p - 80`` to ``16p + 39``, which is strips ``p - 5`` to ``p + 2``. Eight
+strips are therefore enough, and a row needs exactly its own ``4n`` strips.
+
+A strip ``s`` of a row is last read by pair ``min(s + 5, 4n + 3)``. The ring
+is managed by credits:
+
+* ``free`` counts ring positions that may be overwritten, 8 after reset.
+* The first beat of a strip needs ``free > 0`` and takes one credit. The rest
+  of its beats follow without a check.
+* When the last block of pair ``p`` reaches the memories, ``free`` grows by one
+  if ``p >= 5``, and by one more if ``p = 4n + 3``. Pairs 5 to ``4n + 2``
+  release strips 0 to ``4n - 3`` and the last pair releases the last two.
+* Strips go into ring positions in order. A row's ring origin is that of the
+  previous row plus ``4n`` of the previous row, modulo 8, and strip ``s`` of
+  the row sits at position ``(origin + s) mod 8``.
+* Pair ``p`` may issue once ``min(p + 3, 4n)`` strips of its row are written.
+
+This is the rule that a strip is written only after the last read of the last
+pair that can use the strip it replaces. It has no fill phases: a fill beat is
+written at any edge where the memories have no read, if it has its credit. The
+last pairs of a row need no more strips, so a row finishes on its own data
+even when no further fill arrives (for example at the end of a frame). Fill
+beats for the next row go in as the last pairs release their strips, and
+into the idle cycles of the short diagonals.
+
+Steady state and row overhead
+-----------------------------
+
+In the middle of a row, pair ``p - 1`` releases strip ``p - 6`` when its last
+block reads, and pair ``p`` cannot issue until strip ``p + 2`` is in. The 32
+beats of that strip fill the memory port for 32 cycles, so a pair takes 64
+read cycles and 32 write cycles, 96 in all, and a CTU (four pairs) 384.
+
+To keep the pair at exactly 96 cycles, the write of a strip and the first read
+of the next pair meet without a gap. A read leaves the issue stage two cycles
+before it reaches the memories, so the scheduler issues the first block of a
+pair when the strip it waits for will be complete by then: 30 or 31 beats
+written, the rest in the fill buffer, and no block issued in the last two
+cycles (so that both memory edges before the read are free for the writes).
+The fill buffer holds three beats, which keeps two beats in it while the
+stream flows at one beat a cycle.
+
+A row of ``n`` CTUs issues ``256n`` cycles of blocks and writes ``128n`` fill
+beats. On top of that come the scoreboard waits of the short diagonals at both
+ends, about 45 cycles a row, or 0.2% of a 60-CTU row. The sustained workload
+of the testbench measures both figures (``cycles_per_ctu`` and
+``row_cycles``).
+
+Scoreboard
+----------
+
+A block's context is written to the context registers 16 cycles after the
+block issues, and the predictor reads its neighbours' contexts one cycle after
+issue. The scheduler therefore issues block (i, j) only when its left
+neighbour (i - 1, j), or for ``i = 0`` the latest issued block of row
+``j - 1``, issued at least 16 cycles before. The requirement that a result be
+usable within 18 cycles of the block's first window read is checked by an RTL
+assertion on every block.
+
+The scheduler also issues a block only when its four source beats are in the
+source FIFO, its CTU's header and 16 vector beats are in, and the decision
+FIFO has an entry for it and for every block in flight.
+
+Pipeline
+--------
+
+Cycle 0 is the issue of a 4x4 block.
+
+===== ==================================================================
+Cycle Stage
+===== ==================================================================
+0     issue
+1     candidate pick, rounding, clamp (once per 8x8)
+2     window coordinates to bank addresses, sampled by the memories
+3     memory access (218 ps typical, 240 ps with the 10% derate), byte
+      select, row rotation, prediction register
+4     residual and squares
+5, 6  row pass, then column pass for the kept positions; energy sum
+7, 8  multiply by the quantizer scale
+9     dead-zone offset and shift, zero flags
+10    rate lookup and sum
+11    term = energy - lambda x rate
+12-15 margin accumulate-and-compare, one 4x4 block a cycle
+16    decision and carried vector registered, contexts written
+===== ==================================================================
+
+The margin loop holds only the adder, the comparison and the first-block
+select, and the term is registered ahead of it. The RTL may add stages where
+timing needs them, as long as the 18-cycle bound and the scoreboard delay are
+kept.
+
+Memories
+--------
+
+Window bank ``k = 2 (row mod 4) + (word mod 2)``, where a word is eight
+samples of a ring row and the ring column is ``(16 origin + x) mod 128``. The
+bank address is ``8 (row / 4) + (word / 2)``. A 4x4 block at any full-sample
+offset touches each bank once. The two banks of one row (``k`` and ``k + 1``)
+feed one 16-byte selector, and the four selector outputs are rotated by
+``row mod 4``. A fill beat writes the same address in all eight banks,
+``8 g + position``.
+
+The context memories hold ``{skip, vec_x[15:0], vec_y[15:0], ref_idx[3:0],
+cost[1:0]}`` (39 bits) at address ``{slot[1:0], column[8:0]}``, where column
+``8c + (i mod 8)`` runs to 479, and ``slot[2]`` selects the memory. Each
+diagonal reads one entry (block row 0, prefetched a diagonal ahead) and writes
+one (block row 7). A write waits one cycle if it meets a read.
+
+The memories keep their contents through reset. Their ``ce`` is held low while
+``scan_en`` is high, so that shifting never writes them.
+
+Context registers
+-----------------
+
+Each block row has two context registers, selected by the parity of the block
+column. Block (i, j) reads its left context from row ``j`` at parity
+``(i - 1) mod 2`` and its above context from row ``j - 1`` at parity
+``i mod 2``, and writes its own at row ``j``, parity ``i mod 2``. With a
+single register per row, a pause of 12 cycles or more before a block in rows
+1 to 7 would let block (i + 1, j - 1) of the same diagonal overwrite the above
+context before block (i, j) reads it.
+
+Reset
+-----
+
+``rst_n`` is registered once, and every state register takes its reset value
+at an edge where the registered copy is low. The next state of every ready
+and of ``dec_valid`` also includes the raw ``rst_n``, so they are low in
+exactly the reset cycles and high again in the first cycle after reset, where
+an access is accepted normally. Configuration registers, the vector store and
+the memories have no reset.
+
+Test and clocks
+---------------
+
+Every flop is a scan flop on one of eight balanced chains, stitched by
+placement from ``scan_in`` on the west edge to ``scan_out`` on the east edge.
+The scan ports stand in the RTL, with ``scan_out`` tied low, and scan is
+inserted after synthesis. Clock gates are ICGx1 cells behind ``clock_gate``,
+one for each pipeline stage group, FIFO and configuration bank, with the test
+enable tied to ``scan_en``. The tree is built from the ``clk`` pin, and every
+memory clock pin (25 fF) is a sink that the tree builder balances with the
+registers. Memory clocks must arrive within 30 ps of the registers' mean.
