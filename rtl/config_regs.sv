@@ -1,0 +1,80 @@
+// Rate table, per-QP skip offsets and dead-zone offset, kept through reset
+module config_regs (
+  input  logic          clk,
+  input  logic          scan_en,
+
+  input  logic          rate_we,
+  input  logic          rate_half,
+  input  logic [63:0]   rate_wdata,
+
+  input  logic          offset_we,
+  input  logic [5:0]    offset_first,
+  input  logic [95:0]   offset_wdata,
+
+  input  logic          deadzone_we,
+  input  logic [8:0]    deadzone_wdata,
+
+  input  logic [5:0]    offset_qp,
+  output logic [127:0]  rate_table,
+  output logic [23:0]   offset,
+  output logic [8:0]    deadzone
+);
+
+  logic          rate_gclk;
+  logic          offset_gclk;
+  logic          deadzone_gclk;
+  logic [63:0]   first_onehot;
+  logic [23:0]   offsets [52];
+
+  // Clock gates per bank
+  clock_gate u_rate_gate (
+    .clk     (clk),
+    .enable  (rate_we),
+    .scan_en (scan_en),
+    .gclk    (rate_gclk)
+  );
+
+  clock_gate u_offset_gate (
+    .clk     (clk),
+    .enable  (offset_we),
+    .scan_en (scan_en),
+    .gclk    (offset_gclk)
+  );
+
+  clock_gate u_deadzone_gate (
+    .clk     (clk),
+    .enable  (deadzone_we),
+    .scan_en (scan_en),
+    .gclk    (deadzone_gclk)
+  );
+
+  // Rate table halves
+  always_ff @(posedge rate_gclk) begin
+    if (rate_half) begin
+      rate_table[127:64] <= rate_wdata;
+    end else begin
+      rate_table[63:0] <= rate_wdata;
+    end
+  end
+
+  // Skip offset entries
+  assign first_onehot = 64'd1 << offset_first;
+
+  always_ff @(posedge offset_gclk) begin
+    for (int e = 0; e < 52; e++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (e >= k && first_onehot[(e - k) & 63]) begin
+          offsets[e] <= offset_wdata[24*k +: 24];
+        end
+      end
+    end
+  end
+
+  assign offset = offsets[offset_qp];
+
+  // Dead-zone offset
+  always_ff @(posedge deadzone_gclk) begin
+    deadzone <= deadzone_wdata;
+  end
+
+endmodule

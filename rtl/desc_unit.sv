@@ -1,0 +1,249 @@
+// Descriptor port, beat decode and the two CTU slots.
+// Beats land in a two-entry skid with a registered ready and are decoded from its head, one a cycle.
+// A header takes the next slot in turn and copies the configuration as it stands, and it waits while that slot is busy.
+// A slot holds the header fields, the per-CTU quantizer and decision parameters and its 64 coarse vectors until its last decision.
+module desc_unit (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 rst_q,
+  input  logic                 scan_en,
+
+  input  logic                 desc_valid,
+  input  logic [127:0]         desc_data,
+  output logic                 desc_ready,
+
+  output logic                 config_rate_we,
+  output logic                 config_rate_half,
+  output logic [63:0]          config_rate_wdata,
+  output logic                 config_offset_we,
+  output logic [5:0]           config_offset_first,
+  output logic [95:0]          config_offset_wdata,
+  output logic                 config_deadzone_we,
+  output logic [8:0]           config_deadzone_wdata,
+  output logic [5:0]           config_offset_qp,
+  input  logic [127:0]         config_rate_table,
+  input  logic [23:0]          config_offset,
+  input  logic [8:0]           config_deadzone,
+
+  input  logic                 free_valid,
+  input  logic                 free_slot,
+
+  output logic [1:0]           slot_present,
+  output logic [1:0][2:0]      slot_stream,
+  output logic [1:0][5:0]      slot_ctu_col,
+  output logic [1:0]           slot_first_row,
+  output logic [1:0]           slot_last_in_row,
+  output logic [1:0][3:0]      slot_ref_idx,
+  output logic [1:0][15:0]     slot_lambda,
+  output logic [1:0][2:0]      slot_qp_mod6,
+  output logic [1:0][3:0]      slot_qp_div6,
+  output logic [1:0][127:0]    slot_rate_table,
+  output logic [1:0][23:0]     slot_offset,
+  output logic [1:0][8:0]      slot_deadzone,
+
+  input  logic                 vector_slot,
+  input  logic [2:0]           vector_blk_x,
+  input  logic [2:0]           vector_blk_y,
+  output logic [27:0]          coarse_vector
+);
+
+  logic [127:0]        skid [2];
+  logic                skid_head;
+  logic                skid_tail;
+  logic                skid_pending;
+  logic [1:0]          skid_count;
+  logic [1:0]          skid_fill;
+  logic                skid_capture;
+  logic                skid_pop;
+  logic                skid_gclk;
+  logic [127:0]        beat;
+  logic [3:0]          beat_type;
+  logic                beat_valid;
+
+  logic [1:0]          busy;
+  logic [1:0][4:0]     vector_count;
+  logic                header_seen;
+  logic                current_slot;
+  logic                next_slot;
+
+  logic                take_header;
+  logic                take_vector;
+  logic [1:0]          slot_write;
+  logic [1:0]          slot_gclk;
+  logic [5:0]          qp_clamped;
+  logic [11:0]         qp_times43;
+  logic [3:0]          qp_div6;
+  logic [2:0]          qp_mod6;
+
+  logic [1:0][111:0]   slot_vectors;
+  logic [111:0]        vector_beat;
+
+  // Skid entries from the port
+  assign skid_capture = skid_tail ^ skid_pending;
+  assign skid_fill = skid_count + {1'b0, skid_pending};
+
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (desc_ready),
+    .scan_en (scan_en),
+    .gclk    (skid_gclk)
+  );
+
+  always_ff @(posedge skid_gclk) begin
+    skid[skid_capture] <= desc_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      skid_head <= 1'b0;
+      skid_tail <= 1'b0;
+      skid_pending <= 1'b0;
+      skid_count <= 2'd0;
+    end else begin
+      skid_head <= skid_head ^ skid_pop;
+      skid_tail <= skid_capture;
+      skid_pending <= desc_valid & desc_ready;
+      skid_count <= skid_fill - {1'b0, skid_pop};
+    end
+  end
+
+  // The ready assumes a beat arrives at every edge where it is high
+  always_ff @(posedge clk) begin
+    desc_ready <= rst_n & (!rst_q | ({1'b0, skid_fill} + {2'b0, desc_ready} - {2'b0, skid_pop} < 3'd2));
+  end
+
+  // Beat decode
+  assign beat = skid[skid_head];
+  assign beat_type = beat[127:124];
+  assign beat_valid = skid_fill != 2'd0;
+
+  assign take_header = beat_valid & (beat_type == 4'd1) & !busy[next_slot];
+  assign take_vector = beat_valid & (beat_type == 4'd2) & header_seen & (vector_count[current_slot] != 5'd16);
+  assign skid_pop = beat_valid & ((beat_type != 4'd1) | !busy[next_slot]);
+
+  assign config_rate_we = beat_valid & (beat_type == 4'd3);
+  assign config_rate_half = beat[64];
+  assign config_rate_wdata = beat[63:0];
+  assign config_offset_we = beat_valid & (beat_type == 4'd4);
+  assign config_offset_first = beat[101:96];
+  assign config_offset_wdata = beat[95:0];
+  assign config_deadzone_we = beat_valid & (beat_type == 4'd5);
+  assign config_deadzone_wdata = beat[8:0];
+
+  // QP clamp and split. We take qp / 6 as (qp * 43) >> 8, which is exact up to 51.
+  assign qp_clamped = (beat[16:11] > 6'd51) ? 6'd51 : beat[16:11];
+  assign qp_times43 = {1'b0, qp_clamped, 5'd0} + {3'd0, qp_clamped, 3'd0} + {5'd0, qp_clamped, 1'b0} + {6'd0, qp_clamped};
+  assign qp_div6 = qp_times43[11:8];
+  assign qp_mod6 = 3'(qp_clamped - {qp_div6, 2'd0} - {1'b0, qp_div6, 1'b0});
+  assign config_offset_qp = qp_clamped;
+
+  // Slot state
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      busy <= 2'b00;
+      header_seen <= 1'b0;
+      current_slot <= 1'b0;
+      next_slot <= 1'b0;
+      vector_count <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (take_header && next_slot == s[0]) begin
+          busy[s] <= 1'b1;
+          vector_count[s] <= 5'd0;
+        end else begin
+          if (free_valid && free_slot == s[0]) begin
+            busy[s] <= 1'b0;
+          end
+          // A header closes the vector run of the slot before it, so a short run cannot stall the row
+          if (take_header) begin
+            vector_count[s] <= 5'd16;
+          end else if (take_vector && current_slot == s[0]) begin
+            vector_count[s] <= vector_count[s] + 5'd1;
+          end
+        end
+      end
+      if (take_header) begin
+        header_seen <= 1'b1;
+        current_slot <= next_slot;
+        next_slot <= !next_slot;
+      end
+    end
+  end
+
+  // A slot counts as present a cycle after its last vector lands, so that the predictor's preparation
+  // stages have read the vectors before the scheduler sees the CTU.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      slot_present <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        slot_present[s] <= busy[s] & (vector_count[s] == 5'd16);
+      end
+    end
+  end
+
+  // Gated slot registers
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_write[s] = (take_header & (next_slot == s[0])) | (take_vector & (current_slot == s[0]));
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic [2:0]     stream;
+    logic [5:0]     ctu_col;
+    logic           first_row;
+    logic           last_in_row;
+    logic [15:0]    lambda;
+    logic [3:0]     ref_idx;
+    logic [2:0]     qp_mod6_q;
+    logic [3:0]     qp_div6_q;
+    logic [127:0]   rate_table;
+    logic [23:0]    offset;
+    logic [8:0]     deadzone;
+    logic [111:0]   vectors [16];
+
+    clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (slot_write[s]),
+      .scan_en (scan_en),
+      .gclk    (slot_gclk[s])
+    );
+
+    always_ff @(posedge slot_gclk[s]) begin
+      if (take_header) begin
+        stream <= beat[2:0];
+        ctu_col <= beat[8:3];
+        first_row <= beat[9];
+        last_in_row <= beat[10];
+        lambda <= beat[32:17];
+        ref_idx <= beat[36:33];
+        qp_mod6_q <= qp_mod6;
+        qp_div6_q <= qp_div6;
+        rate_table <= config_rate_table;
+        offset <= config_offset;
+        deadzone <= config_deadzone;
+      end else begin
+        vectors[vector_count[s][3:0]] <= beat[111:0];
+      end
+    end
+
+    assign slot_stream[s] = stream;
+    assign slot_ctu_col[s] = ctu_col;
+    assign slot_first_row[s] = first_row;
+    assign slot_last_in_row[s] = last_in_row;
+    assign slot_lambda[s] = lambda;
+    assign slot_ref_idx[s] = ref_idx;
+    assign slot_qp_mod6[s] = qp_mod6_q;
+    assign slot_qp_div6[s] = qp_div6_q;
+    assign slot_rate_table[s] = rate_table;
+    assign slot_offset[s] = offset;
+    assign slot_deadzone[s] = deadzone;
+    assign slot_vectors[s] = vectors[{vector_blk_x, vector_blk_y[2]}];
+  end
+
+  // Coarse vector read
+  assign vector_beat = slot_vectors[vector_slot];
+  assign coarse_vector = vector_beat[28*vector_blk_y[1:0] +: 28];
+
+endmodule
