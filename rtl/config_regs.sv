@@ -24,6 +24,9 @@ module config_regs (
   logic          offset_gclk;
   logic          deadzone_gclk;
   logic [63:0]   first_onehot;
+  logic [51:0]   offset_load;
+  logic [1:0]    lane_source [4];
+  logic [23:0]   lane [4];
   logic [23:0]   offsets [52];
 
   // Clock gates per bank
@@ -57,15 +60,29 @@ module config_regs (
     end
   end
 
-  // Skip offset entries
+  // Skip offset entries. We rotate the four lanes of the beat so that lane r always carries the
+  // entry whose QP is r mod 4, which leaves each entry a single source.
   assign first_onehot = 64'd1 << offset_first;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      lane_source[r] = 2'(r) - offset_first[1:0];
+      lane[r] = offset_wdata[24*lane_source[r] +: 24];
+    end
+    for (int e = 0; e < 52; e++) begin
+      offset_load[e] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (e >= k) begin
+          offset_load[e] = offset_load[e] | first_onehot[e - k];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge offset_gclk) begin
     for (int e = 0; e < 52; e++) begin
-      for (int k = 0; k < 4; k++) begin
-        if (e >= k && first_onehot[(e - k) & 63]) begin
-          offsets[e] <= offset_wdata[24*k +: 24];
-        end
+      if (offset_load[e]) begin
+        offsets[e] <= lane[e % 4];
       end
     end
   end

@@ -3,6 +3,7 @@
 // from a decision in row 7. A read takes the port and a write waits in its buffer until the next free cycle.
 module context_store (
   input  logic          clk,
+  input  logic          rst_n,
   input  logic          rst_q,
   input  logic          scan_en,
 
@@ -33,7 +34,7 @@ module context_store (
   logic          write_go;
   logic [1:0]    ce;
   logic [38:0]   rdata [2];
-  logic [38:0]   landed;
+  logic [32:0]   landed;
   logic          store_gclk;
   logic          prefetch_gclk;
 
@@ -64,7 +65,8 @@ module context_store (
   always_ff @(posedge store_gclk) begin
     store_macro <= write_stream[2];
     store_addr <= {write_stream[1:0], write_column};
-    store_word <= {write_skip, {2{write_vector[13]}}, write_vector[13:0], {2{write_vector[27]}}, write_vector[27:14], write_ref_idx, write_cost};
+    store_word <= {write_skip, {2{write_vector[13]}}, write_vector[13:0], {2{write_vector[27]}}, write_vector[27:14],
+                   write_ref_idx, write_cost};
   end
 
   // We catch the macro output in the cycle after the read, the only cycle in which it holds the word.
@@ -97,18 +99,18 @@ module context_store (
   );
 
   always_ff @(posedge prefetch_gclk) begin
-    landed <= rdata[read_macro];
+    landed <= {rdata[read_macro][38], rdata[read_macro][19:6], rdata[read_macro][35:22], rdata[read_macro][5:2]};
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q && write_req) begin
+    if (rst_n && rst_q && write_req) begin
       assert (!store_valid || write_go)
         else $error("context write buffer overrun");
     end
   end
 
-  assign above_skip = landed[38];
-  assign above_vector = {landed[19:6], landed[35:22]};
-  assign above_ref_idx = landed[5:2];
+  assign above_skip = landed[32];
+  assign above_vector = landed[31:4];
+  assign above_ref_idx = landed[3:0];
 
 endmodule

@@ -68,7 +68,7 @@ module dec_fifo (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q && push) begin
+    if (rst_n && rst_q && push) begin
       assert (count != 4'd8 || pop)
         else $error("decision buffer overflow");
     end

@@ -1,7 +1,8 @@
 // Descriptor port, beat decode and the two CTU slots.
 // Beats land in a two-entry skid with a registered ready and are decoded from its head, one a cycle.
-// A header takes the next slot in turn and copies the configuration as it stands, and it waits while that slot is busy.
-// A slot holds the header fields, the per-CTU quantizer and decision parameters and its 64 coarse vectors until its last decision.
+// A header takes the next slot in turn and copies the configuration as it stands, and it waits while that
+// slot is busy. A slot holds the header fields, the per-CTU quantizer and decision parameters and its 64 coarse
+// vectors until its last decision.
 module desc_unit (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -68,8 +69,6 @@ module desc_unit (
 
   logic                take_header;
   logic                take_vector;
-  logic [1:0]          slot_write;
-  logic [1:0]          slot_gclk;
   logic [5:0]          qp_clamped;
   logic [11:0]         qp_times43;
   logic [3:0]          qp_div6;
@@ -132,7 +131,8 @@ module desc_unit (
 
   // QP clamp and split. We take qp / 6 as (qp * 43) >> 8, which is exact up to 51.
   assign qp_clamped = (beat[16:11] > 6'd51) ? 6'd51 : beat[16:11];
-  assign qp_times43 = {1'b0, qp_clamped, 5'd0} + {3'd0, qp_clamped, 3'd0} + {5'd0, qp_clamped, 1'b0} + {6'd0, qp_clamped};
+  assign qp_times43 = {1'b0, qp_clamped, 5'd0} + {3'd0, qp_clamped, 3'd0}
+                    + {5'd0, qp_clamped, 1'b0} + {6'd0, qp_clamped};
   assign qp_div6 = qp_times43[11:8];
   assign qp_mod6 = 3'(qp_clamped - {qp_div6, 2'd0} - {1'b0, qp_div6, 1'b0});
   assign config_offset_qp = qp_clamped;
@@ -182,14 +182,10 @@ module desc_unit (
     end
   end
 
-  // Gated slot registers
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      slot_write[s] = (take_header & (next_slot == s[0])) | (take_vector & (current_slot == s[0]));
-    end
-  end
-
+  // Slot registers, gated as a header bank and sixteen vector banks per slot
   for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic           header_write;
+    logic           header_gclk;
     logic [2:0]     stream;
     logic [5:0]     ctu_col;
     logic           first_row;
@@ -203,29 +199,48 @@ module desc_unit (
     logic [8:0]     deadzone;
     logic [111:0]   vectors [16];
 
-    clock_gate u_slot_gate (
+    assign header_write = take_header & (next_slot == s[0]);
+
+    clock_gate u_header_gate (
       .clk     (clk),
-      .enable  (slot_write[s]),
+      .enable  (header_write),
       .scan_en (scan_en),
-      .gclk    (slot_gclk[s])
+      .gclk    (header_gclk)
     );
 
-    always_ff @(posedge slot_gclk[s]) begin
-      if (take_header) begin
-        stream <= beat[2:0];
-        ctu_col <= beat[8:3];
-        first_row <= beat[9];
-        last_in_row <= beat[10];
-        lambda <= beat[32:17];
-        ref_idx <= beat[36:33];
-        qp_mod6_q <= qp_mod6;
-        qp_div6_q <= qp_div6;
-        rate_table <= config_rate_table;
-        offset <= config_offset;
-        deadzone <= config_deadzone;
-      end else begin
-        vectors[vector_count[s][3:0]] <= beat[111:0];
+    always_ff @(posedge header_gclk) begin
+      stream <= beat[2:0];
+      ctu_col <= beat[8:3];
+      first_row <= beat[9];
+      last_in_row <= beat[10];
+      lambda <= beat[32:17];
+      ref_idx <= beat[36:33];
+      qp_mod6_q <= qp_mod6;
+      qp_div6_q <= qp_div6;
+      rate_table <= config_rate_table;
+      offset <= config_offset;
+      deadzone <= config_deadzone;
+    end
+
+    for (genvar b = 0; b < 16; b++) begin : g_vector
+      logic           vector_write;
+      logic           vector_gclk;
+      logic [111:0]   stored;
+
+      assign vector_write = take_vector & (current_slot == s[0]) & (vector_count[s] == 5'(b));
+
+      clock_gate u_vector_gate (
+        .clk     (clk),
+        .enable  (vector_write),
+        .scan_en (scan_en),
+        .gclk    (vector_gclk)
+      );
+
+      always_ff @(posedge vector_gclk) begin
+        stored <= beat[111:0];
       end
+
+      assign vectors[b] = stored;
     end
 
     assign slot_stream[s] = stream;

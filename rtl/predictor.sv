@@ -1,11 +1,11 @@
 // Candidate vector and full-sample offset of each 8x8 block, and the left and above context registers.
-// Two preparation stages work on the block at the scheduler's position before it issues. They gather
-// and round the left, above and coarse vectors, and leave only the skip flag of the latest neighbour,
-// whose decision may land in the cycle after issue, to stage 1. Each block row keeps two context registers
-// selected by the parity of the block column; we write a block's carried vector at stage 1 and its skip
-// flag when its decision is made.
+// Two preparation stages gather and round the left, above and coarse vectors of the block at the scheduler's
+// position before it issues, so stage 1 only waits for the skip flag of the latest neighbour, whose decision
+// may land in the cycle after issue. Each block row keeps two context registers selected by the parity of the
+// block column. A block writes its carried vector at stage 1 and its skip flag with its decision.
 module predictor (
   input  logic                clk,
+  input  logic                rst_n,
   input  logic                rst_q,
   input  logic                scan_en,
 
@@ -63,7 +63,7 @@ module predictor (
   logic [1:0]         context_skip [8];
   logic [1:0]         context_decided [8];
 
-  logic [2:0]         prep_blk_x;
+  logic               prep_parity;
   logic [2:0]         prep_blk_y;
   logic               prep_column_zero;
   logic               prep_first_row;
@@ -150,7 +150,7 @@ module predictor (
 
   // Preparation stage A
   always_ff @(posedge prep_gclk) begin
-    prep_blk_x <= next_blk_x;
+    prep_parity <= next_blk_x[0];
     prep_blk_y <= next_blk_y;
     prep_column_zero <= next_column_zero;
     prep_first_row <= slot_first_row[next_slot];
@@ -183,14 +183,14 @@ module predictor (
       late_fy <= left_fy;
       late_usable <= prep_left_usable;
       late_row <= prep_blk_y;
-      late_parity <= !prep_blk_x[0];
+      late_parity <= !prep_parity;
     end else begin
       late_vector <= up_vector;
       late_fx <= up_fx;
       late_fy <= up_fy;
       late_usable <= !row0;
       late_row <= prep_blk_y - 3'd1;
-      late_parity <= prep_blk_x[0];
+      late_parity <= prep_parity;
     end
     if ((!prep_column_zero || row0) && up_skip) begin
       rest_vector <= up_vector;
@@ -304,12 +304,13 @@ module predictor (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q && s1_load) begin
+    if (rst_n && rst_q && s1_load) begin
       assert (late_row == (s1_column_zero ? up_row : s1_blk_y) && late_parity == (s1_blk_x[0] ^ !s1_column_zero))
         else $error("prepared neighbours belong to another block");
       assert (!(late_usable || !s1_column_zero) || late_bypass || context_decided[late_row][late_parity])
         else $error("neighbour context read before its decision");
-      assert (s1_column_zero || s1_blk_y == 3'd0 || (context_decided[up_row][s1_blk_x[0]] && known_up_skip == context_skip[up_row][s1_blk_x[0]]))
+      assert (s1_column_zero || s1_blk_y == 3'd0
+              || (context_decided[up_row][s1_blk_x[0]] && known_up_skip == context_skip[up_row][s1_blk_x[0]]))
         else $error("above context changed after preparation");
     end
   end

@@ -1,8 +1,8 @@
 // Dead-zone quantizer with the level saturated at 15, for every kept coefficient.
 // Stage 1 multiplies |C| by the QP scale as an AND array whose rows are compressed to
-// carry-save form together with the dead-zone row dz << (qp/6 + 10). We never form |C|:
-// the array takes C XOR sign, which is |C| - 1 for a negative C, and one more row adds
-// the scale back. Stage 2 adds the two rows and picks the four level bits at
+// carry-save form together with the dead-zone row dz << (qp/6 + 10). We never form |C|
+// because the array takes C XOR sign, which is |C| - 1 for a negative C, and one more
+// row adds the scale back. Stage 2 adds the two rows and picks the four level bits at
 // qp/6 + 19, forcing 15 when any bit above them is set.
 module quantizer #(
   parameter int TAG_W = 1,
@@ -110,7 +110,7 @@ module quantizer #(
 
   // level select and saturation
   // With s = qp/6 the level is total[s+22:s+19], saturated when any of
-  // total[30:s+23] is set; s is one-hot so both are plain AND-OR terms.
+  // total[30:s+23] is set. The shift is held one-hot, so both are AND-OR terms.
   logic [4*KEPT_COEFFS-1:0] level_next;
 
   always_comb begin

@@ -24,7 +24,7 @@ module residual #(
   // rows, SQUARE_LEVELS of them in stage 2 and the rest in stage 3.
   localparam int SQUARE_ROWS = 80;
   localparam int LEVELS = 10;
-  localparam int SQUARE_LEVELS = 8;
+  localparam int SQUARE_LEVELS = 9;
 
   typedef int count_t [LEVELS+1];
 

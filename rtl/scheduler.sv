@@ -89,6 +89,7 @@ module scheduler #(
   logic              start;
   logic [5:0]        prefetch_ctu;
   logic              prefetch_slot;
+  logic              prefetch_in_row;
   logic              prefetch_start;
   logic              row_last_here;
   logic              diagonal_end_here;
@@ -128,7 +129,8 @@ module scheduler #(
 
   assign timer_ok = column_zero ? ((row == 3'd0) | first_column_clear) : row_clear[row];
 
-  assign start = (phase == 2'd0) & ctu_ready & source_ready & !held[3] & timer_ok & strip_ok & ((row != 3'd0) | prefetch_valid);
+  assign start = (phase == 2'd0) & ctu_ready & source_ready & !held[3] & timer_ok & strip_ok
+                 & ((row != 3'd0) | prefetch_valid);
 
   assign issue = start | (phase != 2'd0);
   assign issue_q = phase;
@@ -240,7 +242,8 @@ module scheduler #(
   // Above context prefetch
   assign prefetch_ctu = prefetch_column[8:3];
   assign prefetch_slot = row_slot0 ^ prefetch_ctu[0];
-  assign prefetch_start = !prefetch_asked & slot_present[prefetch_slot] & (slot_ctu_col[prefetch_slot] == prefetch_ctu) & !(row_known & (prefetch_ctu > last_ctu));
+  assign prefetch_in_row = !(row_known & (prefetch_ctu > last_ctu));
+  assign prefetch_start = !prefetch_asked & slot_present[prefetch_slot] & (slot_ctu_col[prefetch_slot] == prefetch_ctu) & prefetch_in_row;
   assign prefetch_take = start & (row == 3'd0);
 
   always_ff @(posedge clk) begin

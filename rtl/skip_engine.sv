@@ -41,7 +41,8 @@ module skip_engine #(
 
   // Cycles from the issue of an 8x8 block to its decision. The first 4x4 block reaches the window
   // alignment three cycles after issue and the fourth enters the datapath three cycles after the first.
-  localparam int DECISION_LATENCY = 3 + 3 + ALIGN_LATENCY + RESIDUAL_LATENCY + TRANSFORM_LATENCY + QUANTIZER_LATENCY + RATE_LATENCY + DECIDE_LATENCY;
+  localparam int DECISION_LATENCY = 3 + 3 + ALIGN_LATENCY + RESIDUAL_LATENCY + TRANSFORM_LATENCY
+                                    + QUANTIZER_LATENCY + RATE_LATENCY + DECIDE_LATENCY;
 
   // The predictor reads the contexts one cycle after issue and takes a decision made in that cycle
   // through its bypass, so a block may follow its neighbour one cycle sooner than the full latency.
@@ -267,6 +268,7 @@ module skip_engine #(
   // Candidate and offset
   predictor u_predictor (
     .clk              (clk),
+    .rst_n            (rst_n),
     .rst_q            (rst_q),
     .scan_en          (scan_en),
     .next_blk_x       (next_blk_x),
@@ -310,6 +312,7 @@ module skip_engine #(
 
   context_store u_context (
     .clk           (clk),
+    .rst_n         (rst_n),
     .rst_q         (rst_q),
     .scan_en       (scan_en),
     .read_req      (prefetch_req),
@@ -495,7 +498,19 @@ module skip_engine #(
   assign done_blk_x = done_tag[5:3];
   assign done_blk_y = done_tag[2:0];
 
-  assign decision = {done_rate, done_vector[27:14], done_vector[13:0], slot_ref_idx[done_slot], done_cost, done_zero, done_skip, done_blk_y, done_blk_x, slot_ctu_col[done_slot], slot_stream[done_slot]};
+  assign decision = {
+    done_rate,
+    done_vector[27:14],
+    done_vector[13:0],
+    slot_ref_idx[done_slot],
+    done_cost,
+    done_zero,
+    done_skip,
+    done_blk_y,
+    done_blk_x,
+    slot_ctu_col[done_slot],
+    slot_stream[done_slot]
+  };
 
   dec_fifo u_dec (
     .clk       (clk),
@@ -510,7 +525,8 @@ module skip_engine #(
     .pop_q     (dec_pop_q)
   );
 
-  // A block's result must be usable by its neighbours within 18 cycles of its first window read
+  // A block's result must be usable by its neighbours within 18 cycles of its first window read. Like
+  // every check here, it waits for rst_n and rst_q to be high, since registers start with power-up values.
   always_comb begin
     read_oldest = 19'd0;
     for (int k = 0; k < 19; k++) begin
@@ -531,7 +547,7 @@ module skip_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_n && rst_q) begin
       assert (!read_age[18] || read_retire[18])
         else $error("block result later than 18 cycles after its first window read");
     end

@@ -70,7 +70,7 @@ module src_fifo (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q && pop) begin
+    if (rst_n && rst_q && pop) begin
       assert (level != 4'd0)
         else $error("source read from an empty buffer");
     end

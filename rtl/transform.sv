@@ -3,8 +3,8 @@
 // the column rounding) and leaves its odd parts in carry-save form. Because 36 is even,
 // twice the rounded odd output is the product plus the parity of its first butterfly,
 // so we put that bit into the free carry LSB and the columns work on 2T with no
-// rounding of their own. Stage 2 forms the column butterflies and the sum-only
-// positions, stage 3 the shift-add positions and the column rounding.
+// rounding of their own. Stage 2 expands every kept position into shift-add rows of
+// the stage 1 values and compresses them, and stage 3 adds the two rows and shifts.
 module transform #(
   parameter int TAG_W = 1,
   parameter int KEPT_COEFFS = 8
@@ -22,102 +22,115 @@ module transform #(
 
   localparam int LATENCY = 3;
 
-  // Scan positions 8 (odd column of k = 2) and 9 (k = 3) are the only optional paths
-  localparam bit NEED_ODD_Y = KEPT_COEFFS > 8;
+  // Scan position 9 (k = 3) is the only one that needs the fourth row output
   localparam bit NEED_K3 = KEPT_COEFFS > 9;
 
-  // positions finished in stage 2
-  localparam bit FINISHED_EARLY [12] = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1};
+  // Column sums are formed modulo 2^25, enough for 83 (2T0 - 2T3) + 36 (2T1 - 2T2)
+  localparam int W = 25;
+  localparam int MAX_ROWS = 25;
 
-  // 3:2 compressor; the carry's free LSB takes carry_in
-  function automatic logic [63:0] csa(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c, input logic carry_in);
-    logic [31:0] majority;
+  // rows, final shift and kept width of each scan position
+  localparam int ROW_COUNT [12] = '{4, 13, 9, 5, 25, 4, 13, 9, 13, 9, 25, 5};
+  localparam int SHIFT [12] = '{0, 3, 3, 0, 9, 0, 3, 3, 3, 3, 9, 0};
+
+  typedef logic [W-1:0] row_t;
+  typedef row_t rows_t [MAX_ROWS];
+
+  // 3:2 compressor
+  function automatic logic [2*W-1:0] csa(input row_t a, input row_t b, input row_t c);
+    row_t majority;
     majority = (a & b) | (a & c) | (b & c);
-    return {majority[30:0], carry_in, a ^ b ^ c};
+    return {majority[W-2:0], 1'b0, a ^ b ^ c};
   endfunction
 
-  // sum of four rows plus two
-  function automatic logic [31:0] add_4(input logic [31:0] rows [4], input logic [1:0] carry_in);
-    logic [31:0] sum_1;
-    logic [31:0] carry_1;
-    logic [31:0] sum_2;
-    logic [31:0] carry_2;
-    {carry_1, sum_1} = csa(rows[0], rows[1], rows[2], carry_in[0]);
-    {carry_2, sum_2} = csa(sum_1, carry_1, rows[3], carry_in[1]);
-    return sum_2 + carry_2;
+  // 3:2 levels needed to bring rows down to two, and the row count before each
+  typedef int count_t [8];
+
+  function automatic int level_count(input int rows);
+    int remaining;
+    int levels;
+    remaining = rows;
+    levels = 0;
+    while (remaining > 2) begin
+      remaining = remaining - remaining / 3;
+      levels++;
+    end
+    return levels;
   endfunction
 
-  // six rows to two
-  function automatic logic [63:0] compress_6(input logic [31:0] rows [6], input logic [3:0] carry_in);
-    logic [31:0] level_1 [4];
-    logic [31:0] level_2 [2];
-    logic [31:0] level_3 [2];
-    {level_1[1], level_1[0]} = csa(rows[0], rows[1], rows[2], carry_in[0]);
-    {level_1[3], level_1[2]} = csa(rows[3], rows[4], rows[5], carry_in[1]);
-    {level_2[1], level_2[0]} = csa(level_1[0], level_1[1], level_1[2], carry_in[2]);
-    {level_3[1], level_3[0]} = csa(level_2[0], level_2[1], level_1[3], carry_in[3]);
-    return {level_3[1], level_3[0]};
+  function automatic count_t level_counts(input int rows);
+    count_t count;
+    count[0] = rows;
+    for (int l = 0; l < 7; l++) begin
+      count[l+1] = count[l] - count[l] / 3;
+    end
+    return count;
   endfunction
 
-  // 83 a + 36 b + offset, and 36 a - 83 b + offset
-  function automatic logic [31:0] odd_forward(input logic [31:0] a, input logic [31:0] b, input logic [31:0] offset);
-    logic [31:0] rows [6];
-    logic [31:0] sum;
-    logic [31:0] carry;
-    logic [31:0] final_sum;
-    logic [31:0] final_carry;
-    rows = '{a << 6, a << 4, a << 1, a, b << 5, b << 2};
-    {carry, sum} = compress_6(rows, 4'b0000);
-    {final_carry, final_sum} = csa(sum, carry, offset, 1'b0);
-    return final_sum + final_carry;
+  // Value times 83 or 36 as shifted rows, inverted when negate is set. Each inverted
+  // row needs a +1, which goes into the constant row.
+  function automatic logic [4*W-1:0] times_83(input row_t value, input bit negate);
+    logic [4*W-1:0] terms;
+    terms = {value << 6, value << 4, value << 1, value};
+    return negate ? ~terms : terms;
   endfunction
 
-  function automatic logic [31:0] odd_backward(input logic [31:0] a, input logic [31:0] b, input logic [31:0] offset);
-    logic [31:0] rows [6];
-    logic [31:0] sum;
-    logic [31:0] carry;
-    logic [31:0] final_sum;
-    logic [31:0] final_carry;
-    rows = '{a << 5, a << 2, ~(b << 6), ~(b << 4), ~(b << 1), ~b};
-    {carry, sum} = compress_6(rows, 4'b1111);
-    {final_carry, final_sum} = csa(sum, carry, offset, 1'b0);
-    return final_sum + final_carry;
+  function automatic logic [2*W-1:0] times_36(input row_t value, input bit negate);
+    logic [2*W-1:0] terms;
+    terms = {value << 5, value << 2};
+    return negate ? ~terms : terms;
   endfunction
 
   // row pass
   logic signed [10:0] even_sum [4];
   logic signed [10:0] even_difference [4];
-  logic [19:0]        odd_1_sum [4];
-  logic [19:0]        odd_1_carry [4];
-  logic [19:0]        odd_3_sum [4];
-  logic [19:0]        odd_3_carry [4];
+  row_t               odd_1_sum [4];
+  row_t               odd_1_carry [4];
+  row_t               odd_3_sum [4];
+  row_t               odd_3_carry [4];
 
   always_comb begin
     for (int v = 0; v < 4; v++) begin
-      logic [31:0] e [4];
-      logic [31:0] odd_0;
-      logic [31:0] odd_1;
-      logic [31:0] odd_1_negated;
-      logic [31:0] rows_1 [6];
-      logic [31:0] rows_3 [6];
-      logic [31:0] sum;
-      logic [31:0] carry;
+      row_t e [4];
+      row_t odd_0;
+      row_t odd_1;
+      row_t odd_1_negated;
+      row_t rows_1 [6];
+      row_t rows_3 [6];
+      row_t level_1 [4];
+      row_t level_2 [3];
+      row_t sum;
+      row_t carry;
       for (int u = 0; u < 4; u++) begin
-        e[u] = 32'($signed(residual[9*(4*v+u) +: 9]));
+        e[u] = W'($signed(residual[9*(4*v+u) +: 9]));
       end
-      even_sum[v] = 11'(add_4('{e[0], e[1], e[2], e[3]}, 2'b00));
-      even_difference[v] = 11'(add_4('{e[0], e[3], ~e[1], ~e[2]}, 2'b11));
+
+      // even parts
+      {carry, sum} = csa(e[0], e[1], e[2]);
+      {carry, sum} = csa(sum, carry, e[3]);
+      even_sum[v] = 11'(sum + carry);
+      {carry, sum} = csa(e[0], e[3], ~e[1]);
+      {carry, sum} = csa(sum, {carry[W-1:1], 1'b1}, ~e[2]);
+      even_difference[v] = 11'(sum + {carry[W-1:1], 1'b1});
+
+      // odd parts, 83 o0 + 36 o1 and 36 o0 - 83 o1
       odd_0 = e[0] - e[3];
       odd_1 = e[1] - e[2];
       odd_1_negated = e[2] - e[1];
       rows_1 = '{odd_0 << 6, odd_0 << 4, odd_0 << 1, odd_0, odd_1 << 5, odd_1 << 2};
       rows_3 = '{odd_0 << 5, odd_0 << 2, odd_1_negated << 6, odd_1_negated << 4, odd_1_negated << 1, odd_1_negated};
-      {carry, sum} = compress_6(rows_1, 4'b0000);
-      odd_1_sum[v] = sum[19:0];
-      odd_1_carry[v] = {carry[19:1], odd_0[0]};
-      {carry, sum} = compress_6(rows_3, 4'b0000);
-      odd_3_sum[v] = sum[19:0];
-      odd_3_carry[v] = {carry[19:1], odd_1[0]};
+      {level_1[1], level_1[0]} = csa(rows_1[0], rows_1[1], rows_1[2]);
+      {level_1[3], level_1[2]} = csa(rows_1[3], rows_1[4], rows_1[5]);
+      {level_2[1], level_2[0]} = csa(level_1[0], level_1[1], level_1[2]);
+      {carry, sum} = csa(level_2[0], level_2[1], level_1[3]);
+      odd_1_sum[v] = sum;
+      odd_1_carry[v] = {carry[W-1:1], odd_0[0]};
+      {level_1[1], level_1[0]} = csa(rows_3[0], rows_3[1], rows_3[2]);
+      {level_1[3], level_1[2]} = csa(rows_3[3], rows_3[4], rows_3[5]);
+      {level_2[1], level_2[0]} = csa(level_1[0], level_1[1], level_1[2]);
+      {carry, sum} = csa(level_2[0], level_2[1], level_1[3]);
+      odd_3_sum[v] = sum;
+      odd_3_carry[v] = {carry[W-1:1], odd_1[0]};
     end
   end
 
@@ -126,10 +139,10 @@ module transform #(
   logic [TAG_W-1:0]   tag_1;
   logic signed [10:0] even_sum_1 [4];
   logic signed [10:0] even_difference_1 [4];
-  logic [19:0]        odd_1_sum_1 [4];
-  logic [19:0]        odd_1_carry_1 [4];
-  logic [19:0]        odd_3_sum_1 [4];
-  logic [19:0]        odd_3_carry_1 [4];
+  row_t               odd_1_sum_1 [4];
+  row_t               odd_1_carry_1 [4];
+  row_t               odd_3_sum_1 [4];
+  row_t               odd_3_carry_1 [4];
   logic               clk_1;
 
   clock_gate u_gate_1 (
@@ -157,64 +170,11 @@ module transform #(
     assign odd_3_carry_1 = '{default: '0};
   end
 
-  // column butterflies and sum-only positions
-  // The odd rows hold 2T modulo 2^20, which is wide enough for every sum of them,
-  // so these sums wrap freely at 32 bits and only their low 20 bits are kept.
-  logic signed [15:0] early [12];
-  logic [19:0]        even_t1 [2];
-  logic signed [16:0] odd_t1 [2];
-  logic [19:0]        even_t3 [2];
-  logic signed [11:0] odd_x [2];
-  logic signed [11:0] odd_y [2];
-
-  always_comb begin
-    logic [31:0] x [4];
-    logic [31:0] y [4];
-    logic [31:0] s1 [4];
-    logic [31:0] c1 [4];
-    logic [31:0] s3 [4];
-    logic [31:0] c3 [4];
-    logic [31:0] difference_0;
-    logic [31:0] difference_1;
-    for (int v = 0; v < 4; v++) begin
-      x[v] = 32'(even_sum_1[v]);
-      y[v] = 32'(even_difference_1[v]);
-      s1[v] = 32'(odd_1_sum_1[v]);
-      c1[v] = 32'(odd_1_carry_1[v]);
-      s3[v] = 32'(odd_3_sum_1[v]);
-      c3[v] = 32'(odd_3_carry_1[v]);
-    end
-    for (int n = 0; n < 12; n++) begin
-      early[n] = '0;
-    end
-    early[0] = 16'(add_4('{x[0], x[1], x[2], x[3]}, 2'b00) << 3);
-    early[3] = 16'(add_4('{x[0], x[3], ~x[1], ~x[2]}, 2'b11) << 3);
-    early[5] = 16'(add_4('{y[0], y[1], y[2], y[3]}, 2'b00) << 3);
-    early[11] = 16'(add_4('{y[0], y[3], ~y[1], ~y[2]}, 2'b11) << 3);
-    even_t1[0] = 20'(add_4('{s1[0], c1[0], s1[3], c1[3]}, 2'b00));
-    even_t1[1] = 20'(add_4('{s1[1], c1[1], s1[2], c1[2]}, 2'b00));
-    even_t3[0] = 20'(add_4('{s3[0], c3[0], s3[3], c3[3]}, 2'b00));
-    even_t3[1] = 20'(add_4('{s3[1], c3[1], s3[2], c3[2]}, 2'b00));
-    difference_0 = add_4('{s1[0], c1[0], ~s1[3], ~c1[3]}, 2'b11);
-    difference_1 = add_4('{s1[1], c1[1], ~s1[2], ~c1[2]}, 2'b11);
-    odd_t1[0] = 17'($signed(difference_0[19:0]) >>> 1);
-    odd_t1[1] = 17'($signed(difference_1[19:0]) >>> 1);
-    odd_x[0] = 12'(x[0] - x[3]);
-    odd_x[1] = 12'(x[1] - x[2]);
-    odd_y[0] = 12'(y[0] - y[3]);
-    odd_y[1] = 12'(y[1] - y[2]);
-  end
-
-  // stage 2 registers
+  // column rows of each kept position, compressed to two
   logic               valid_2;
   logic [TAG_W-1:0]   tag_2;
-  logic signed [15:0] early_2 [12];
-  logic [19:0]        even_t1_2 [2];
-  logic signed [16:0] odd_t1_2 [2];
-  logic [19:0]        even_t3_2 [2];
-  logic signed [11:0] odd_x_2 [2];
-  logic signed [11:0] odd_y_2 [2];
   logic               clk_2;
+  logic signed [15:0] coeff_next [KEPT_COEFFS];
 
   clock_gate u_gate_2 (
     .clk     (clk),
@@ -225,77 +185,198 @@ module transform #(
 
   always_ff @(posedge clk_2) begin
     tag_2 <= tag_1;
-    even_t1_2 <= even_t1;
-    odd_t1_2 <= odd_t1;
-    odd_x_2 <= odd_x;
   end
 
-  if (NEED_ODD_Y) begin : g_odd_y
-    always_ff @(posedge clk_2) begin
-      odd_y_2 <= odd_y;
-    end
-  end else begin : g_no_odd_y
-    assign odd_y_2 = '{default: '0};
-  end
-
-  if (NEED_K3) begin : g_column_k3
-    always_ff @(posedge clk_2) begin
-      even_t3_2 <= even_t3;
-    end
-  end else begin : g_no_column_k3
-    assign even_t3_2 = '{default: '0};
-  end
-
-  for (genvar n = 0; n < 12; n++) begin : g_early
-    if (n < KEPT_COEFFS && FINISHED_EARLY[n]) begin : g_kept
-      always_ff @(posedge clk_2) begin
-        early_2[n] <= early[n];
-      end
-    end else begin : g_unused
-      assign early_2[n] = '0;
-    end
-  end
-
-  // shift-add positions and column rounding
-  logic signed [15:0] late [12];
+  // stage 1 values widened to the column sum width
+  row_t x [4];
+  row_t y [4];
+  row_t s1 [4];
+  row_t c1 [4];
+  row_t s3 [4];
+  row_t c3 [4];
 
   always_comb begin
-    logic [31:0] even_0;
-    logic [31:0] even_1;
-    logic [31:0] even_k3_0;
-    logic [31:0] even_k3_1;
-    logic [31:0] t1_odd_0;
-    logic [31:0] t1_odd_1;
-    logic [31:0] x_odd_0;
-    logic [31:0] x_odd_1;
-    logic [31:0] y_odd_0;
-    logic [31:0] y_odd_1;
-    logic [31:0] sum;
-    logic [31:0] carry;
-    even_0 = 32'($signed(even_t1_2[0]));
-    even_1 = 32'($signed(even_t1_2[1]));
-    even_k3_0 = 32'($signed(even_t3_2[0]));
-    even_k3_1 = 32'($signed(even_t3_2[1]));
-    t1_odd_0 = 32'(odd_t1_2[0]);
-    t1_odd_1 = 32'(odd_t1_2[1]);
-    x_odd_0 = 32'(odd_x_2[0]);
-    x_odd_1 = 32'(odd_x_2[1]);
-    y_odd_0 = 32'(odd_y_2[0]);
-    y_odd_1 = 32'(odd_y_2[1]);
-    for (int n = 0; n < 12; n++) begin
-      late[n] = early_2[n];
+    for (int v = 0; v < 4; v++) begin
+      x[v] = W'(even_sum_1[v]);
+      y[v] = W'(even_difference_1[v]);
+      s1[v] = odd_1_sum_1[v];
+      c1[v] = odd_1_carry_1[v];
+      s3[v] = odd_3_sum_1[v];
+      c3[v] = odd_3_carry_1[v];
     end
-    {carry, sum} = csa(even_0, even_1, 32'd4, 1'b0);
-    late[2] = 16'($signed(sum + carry) >>> 3);
-    {carry, sum} = csa(even_0, ~even_1, 32'd4, 1'b1);
-    late[7] = 16'($signed(sum + carry) >>> 3);
-    {carry, sum} = csa(even_k3_0, even_k3_1, 32'd4, 1'b0);
-    late[9] = 16'($signed(sum + carry) >>> 3);
-    late[1] = 16'($signed(odd_forward(x_odd_0, x_odd_1, 32'd4)) >>> 3);
-    late[6] = 16'($signed(odd_backward(x_odd_0, x_odd_1, 32'd4)) >>> 3);
-    late[8] = 16'($signed(odd_forward(y_odd_0, y_odd_1, 32'd4)) >>> 3);
-    late[4] = 16'($signed(odd_forward(t1_odd_0, t1_odd_1, 32'd128)) >>> 8);
-    late[10] = 16'($signed(odd_backward(t1_odd_0, t1_odd_1, 32'd128)) >>> 8);
+  end
+
+  // 8 (a0 + a1 + a2 + a3)
+  function automatic rows_t even_rows(input row_t a [4]);
+    rows_t rows;
+    rows = '{default: '0};
+    for (int v = 0; v < 4; v++) begin
+      rows[v] = a[v] << 3;
+    end
+    return rows;
+  endfunction
+
+  // 8 (a0 - a1 - a2 + a3), where -8a is ~(8a) + 1
+  function automatic rows_t alternate_rows(input row_t a [4]);
+    rows_t rows;
+    rows = '{default: '0};
+    rows[0] = a[0] << 3;
+    rows[1] = a[3] << 3;
+    rows[2] = ~(a[1] << 3);
+    rows[3] = ~(a[2] << 3);
+    rows[4] = W'(2);
+    return rows;
+  endfunction
+
+  // 83 (a0 - a3) + 36 (a1 - a2) + 4
+  function automatic rows_t forward_rows(input row_t a [4]);
+    rows_t rows;
+    rows = '{default: '0};
+    {rows[3], rows[2], rows[1], rows[0]} = times_83(a[0], 1'b0);
+    {rows[7], rows[6], rows[5], rows[4]} = times_83(a[3], 1'b1);
+    {rows[9], rows[8]} = times_36(a[1], 1'b0);
+    {rows[11], rows[10]} = times_36(a[2], 1'b1);
+    rows[12] = W'(4 + 6);
+    return rows;
+  endfunction
+
+  // 2T0 + 2T1 + 2T2 + 2T3 + 4
+  function automatic rows_t twice_t_rows(input row_t sum [4], input row_t carry [4]);
+    rows_t rows;
+    rows = '{default: '0};
+    for (int v = 0; v < 4; v++) begin
+      rows[2*v] = sum[v];
+      rows[2*v+1] = carry[v];
+    end
+    rows[8] = W'(4);
+    return rows;
+  endfunction
+
+  for (genvar n = 0; n < KEPT_COEFFS; n++) begin : g_column
+    localparam int ROWS = ROW_COUNT[n];
+    localparam int WIDTH = SHIFT[n] + 16;
+
+    localparam int LEVELS = level_count(ROWS);
+    localparam count_t COUNT = level_counts(ROWS);
+
+    rows_t            column_rows;
+    logic [WIDTH-1:0] column_sum;
+    logic [WIDTH-1:0] column_carry;
+
+    case (n)
+      0: begin : g_even_x
+        assign column_rows = even_rows(x);
+      end
+      1: begin : g_forward_x
+        assign column_rows = forward_rows(x);
+      end
+      2: begin : g_sum_t1
+        assign column_rows = twice_t_rows(s1, c1);
+      end
+      3: begin : g_alternate_x
+        assign column_rows = alternate_rows(x);
+      end
+      // 83 (2T0 - 2T3) + 36 (2T1 - 2T2) + 256
+      4: begin : g_forward_t1
+        always_comb begin
+          column_rows = '{default: '0};
+          {column_rows[3], column_rows[2], column_rows[1], column_rows[0]} = times_83(s1[0], 1'b0);
+          {column_rows[7], column_rows[6], column_rows[5], column_rows[4]} = times_83(c1[0], 1'b0);
+          {column_rows[11], column_rows[10], column_rows[9], column_rows[8]} = times_83(s1[3], 1'b1);
+          {column_rows[15], column_rows[14], column_rows[13], column_rows[12]} = times_83(c1[3], 1'b1);
+          {column_rows[17], column_rows[16]} = times_36(s1[1], 1'b0);
+          {column_rows[19], column_rows[18]} = times_36(c1[1], 1'b0);
+          {column_rows[21], column_rows[20]} = times_36(s1[2], 1'b1);
+          {column_rows[23], column_rows[22]} = times_36(c1[2], 1'b1);
+          column_rows[24] = W'(256 + 12);
+        end
+      end
+      5: begin : g_even_y
+        assign column_rows = even_rows(y);
+      end
+      // 36 (x0 - x3) - 83 (x1 - x2) + 4
+      6: begin : g_backward_x
+        always_comb begin
+          column_rows = '{default: '0};
+          {column_rows[1], column_rows[0]} = times_36(x[0], 1'b0);
+          {column_rows[3], column_rows[2]} = times_36(x[3], 1'b1);
+          {column_rows[7], column_rows[6], column_rows[5], column_rows[4]} = times_83(x[1], 1'b1);
+          {column_rows[11], column_rows[10], column_rows[9], column_rows[8]} = times_83(x[2], 1'b0);
+          column_rows[12] = W'(4 + 6);
+        end
+      end
+      // 2T0 - 2T1 - 2T2 + 2T3 + 4
+      7: begin : g_alternate_t1
+        always_comb begin
+          column_rows = '{default: '0};
+          column_rows[0] = s1[0];
+          column_rows[1] = c1[0];
+          column_rows[2] = s1[3];
+          column_rows[3] = c1[3];
+          column_rows[4] = ~s1[1];
+          column_rows[5] = ~c1[1];
+          column_rows[6] = ~s1[2];
+          column_rows[7] = ~c1[2];
+          column_rows[8] = W'(4 + 4);
+        end
+      end
+      8: begin : g_forward_y
+        assign column_rows = forward_rows(y);
+      end
+      9: begin : g_sum_t3
+        assign column_rows = twice_t_rows(s3, c3);
+      end
+      // 36 (2T0 - 2T3) - 83 (2T1 - 2T2) + 256
+      10: begin : g_backward_t1
+        always_comb begin
+          column_rows = '{default: '0};
+          {column_rows[1], column_rows[0]} = times_36(s1[0], 1'b0);
+          {column_rows[3], column_rows[2]} = times_36(c1[0], 1'b0);
+          {column_rows[5], column_rows[4]} = times_36(s1[3], 1'b1);
+          {column_rows[7], column_rows[6]} = times_36(c1[3], 1'b1);
+          {column_rows[11], column_rows[10], column_rows[9], column_rows[8]} = times_83(s1[1], 1'b1);
+          {column_rows[15], column_rows[14], column_rows[13], column_rows[12]} = times_83(c1[1], 1'b1);
+          {column_rows[19], column_rows[18], column_rows[17], column_rows[16]} = times_83(s1[2], 1'b0);
+          {column_rows[23], column_rows[22], column_rows[21], column_rows[20]} = times_83(c1[2], 1'b0);
+          column_rows[24] = W'(256 + 12);
+        end
+      end
+      default: begin : g_alternate_y
+        assign column_rows = alternate_rows(y);
+      end
+    endcase
+
+    // compression
+    always_comb begin
+      rows_t rows;
+      rows_t next;
+      rows = column_rows;
+      for (int l = 0; l < LEVELS; l++) begin
+        next = '{default: '0};
+        for (int g = 0; g < COUNT[l] / 3; g++) begin
+          {next[2*g+1], next[2*g]} = csa(rows[3*g], rows[3*g+1], rows[3*g+2]);
+        end
+        for (int r = 0; r < COUNT[l] % 3; r++) begin
+          next[2*(COUNT[l]/3) + r] = rows[3*(COUNT[l]/3) + r];
+        end
+        rows = next;
+      end
+      column_sum = rows[0][WIDTH-1:0];
+      column_carry = rows[1][WIDTH-1:0];
+    end
+
+    // stage 2 registers and the final add
+    logic [WIDTH-1:0] column_sum_2;
+    logic [WIDTH-1:0] column_carry_2;
+    logic [WIDTH-1:0] column_total;
+
+    always_ff @(posedge clk_2) begin
+      column_sum_2 <= column_sum;
+      column_carry_2 <= column_carry;
+    end
+
+    assign column_total = column_sum_2 + column_carry_2;
+    assign coeff_next[n] = column_total[WIDTH-1 -: 16];
   end
 
   // output registers
@@ -323,7 +404,7 @@ module transform #(
   always_ff @(posedge clk_3) begin
     out_tag <= tag_2;
     for (int n = 0; n < KEPT_COEFFS; n++) begin
-      coeff[16*n +: 16] <= late[n];
+      coeff[16*n +: 16] <= coeff_next[n];
     end
   end
 

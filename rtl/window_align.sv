@@ -1,7 +1,7 @@
 // Prediction select from the eight window bank words.
-// The two words of a bank row pair form a 16-byte line, odd bank in the upper half,
-// which is rotated by 8 left_odd + byte_offset bytes, largest step first, and the
-// four rows are then rotated by row_offset into the prediction register. The bank
+// The two words of a bank row pair form a 16-byte line with the odd bank in the upper
+// half. Each line is rotated by byte_offset bytes, plus eight when left_odd is set,
+// largest step first, and the four rows are then rotated by row_offset. The bank
 // words arrive late in the cycle, so they only pass the data inputs of the muxes.
 module window_align #(
   parameter int TAG_W = 1

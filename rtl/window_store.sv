@@ -1,4 +1,4 @@
-// Reference window: eight 256x64 banks holding a ring of eight 16-column strips by 128 rows.
+// Reference window in eight 256x64 banks, a ring of eight 16-column strips by 128 rows.
 // Stage 2 turns a 4x4 block's offset into one address per bank, and a fill beat is written into all eight
 // banks at any edge without a read. The first beat of a strip takes a ring credit, and the last block of
 // a pair gives credits back when it reads. Fill beats wait in a three-entry buffer with a registered ready.
@@ -52,6 +52,11 @@ module window_store (
   logic [511:0]       fill_word;
 
   logic [3:0]         free;
+  logic [3:0]         free_next;
+  logic [4:0]         beat_next;
+  logic               credit_ok;
+  logic               beat_left;
+  logic               free_left;
   logic [2:0]         fill_position;
   logic [2:0]         origin;
   logic [7:0]         strip_full;
@@ -106,23 +111,28 @@ module window_store (
     fill_ready <= rst_n & (!rst_q | ({1'b0, fill_level} + {2'b0, fill_ready} - {2'b0, fill_write} < 3'd3));
   end
 
-  // Fill writes and ring credits
+  // Fill writes and ring credits. A registered flag says whether a beat may go in, so that the write
+  // decision, which fans out to every bank, stays a few gates deep.
   assign fill_word = fill_buffer[fill_head];
-  assign fill_write = (fill_level != 2'd0) & !s2_valid & ((fill_beat != 5'd0) | (free != 4'd0));
+  assign fill_write = (fill_level != 2'd0) & !s2_valid & credit_ok;
   assign strip_done = fill_write & (fill_beat == 5'd31);
   assign last_read = s2_valid & (s2_q == 2'd3);
+  assign beat_next = fill_beat + {4'd0, fill_write};
+  assign free_next = free - {3'd0, fill_write & (fill_beat == 5'd0)} + (last_read ? {2'd0, s2_release} : 4'd0);
+  assign beat_left = fill_write ? (fill_beat != 5'd31) : (fill_beat != 5'd0);
+  assign free_left = (free > 4'd1) | ((free == 4'd1) & !(fill_write & (fill_beat == 5'd0))) | (last_read & (s2_release != 2'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       free <= 4'd8;
+      credit_ok <= 1'b1;
       fill_beat <= 5'd0;
       fill_position <= 3'd0;
       origin <= 3'd0;
     end else begin
-      free <= free - {3'd0, fill_write & (fill_beat == 5'd0)} + (last_read ? {2'd0, s2_release} : 4'd0);
-      if (fill_write) begin
-        fill_beat <= fill_beat + 5'd1;
-      end
+      free <= free_next;
+      credit_ok <= beat_left | free_left;
+      fill_beat <= beat_next;
       if (strip_done) begin
         fill_position <= fill_position + 3'd1;
       end
@@ -217,11 +227,11 @@ module window_store (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q && s2_valid) begin
+    if (rst_n && rst_q && s2_valid) begin
       assert (strip_full[word[3:1]] && (ring_column[2:0] < 3'd5 || strip_full[right_position]))
         else $error("window read of a strip that is not complete");
     end
-    if (rst_q && fill_valid && fill_ready) begin
+    if (rst_n && rst_q && fill_valid && fill_ready) begin
       assert (fill_level != 2'd3)
         else $error("fill buffer overflow");
     end
