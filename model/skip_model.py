@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-KEPT_COEFFS_DEFAULT = 8
+KEPT_COEFFS_DEFAULT = 6
 KEPT_COEFFS_RANGE = range(6, 13)
 
 QP_MAX = 51

@@ -1,6 +1,6 @@
 // Early-skip decision engine
 module skip_engine #(
-  parameter int KEPT_COEFFS = 8
+  parameter int KEPT_COEFFS = 6
 ) (
   input  logic          clk,
   input  logic          rst_n,
