@@ -118,6 +118,7 @@ class Profile:
     beyond: float = 0.5
     wrong: float = 0.15
     texture: float = 40.0
+    brightness: int = 0
 
 
 class Scene:
@@ -196,8 +197,8 @@ class Scene:
             block = []
             for v in range(4):
                 row = self.reference_row(y + dy + v)
-                block.append([model.clamp(round(row[column + u] + (rng.gauss(0, noise) if noise else 0)),
-                                          0, 255) for u in range(4)])
+                block.append([model.clamp(round(row[column + u] + (rng.gauss(0, noise) if noise else 0))
+                                          + self.profile.brightness, 0, 255) for u in range(4)])
             self.sources[x, y] = block
         return self.sources[x, y]
 
@@ -235,6 +236,7 @@ class RowPlan:
     before_header: dict = field(default_factory=dict)
     among_vectors: dict = field(default_factory=dict)
     vector_override: object = None
+    exact: list = None
 
     @property
     def n(self):
@@ -332,12 +334,13 @@ class Tally:
                              and r.columns[0][0] > 0 for r in results)
         self.left_edge = sum(raw < 0 for r in results for raw, _ in r.columns)
         self.right_edge = sum(raw > rx for r in results for raw, rx in r.columns)
+        self.extra = ""
 
     def line(self, name):
         return (f"{name:8s} blocks {self.blocks:5d}  skipped by zero {self.zero:4d}"
                 f" ({self.zero_only} zero only)  skipped by margin {self.margin_only:4d}"
                 f"  not skipped {self.coded:4d}  bound hit {self.at_bound} crossed {self.beyond}"
-                f"  long left in rows 6-7 {self.long_left}")
+                f"  long left in rows 6-7 {self.long_left}" + self.extra)
 
 
 def require(case, condition, what):
@@ -356,6 +359,271 @@ def check_mix(name, tally):
     require(name, tally.blocks / 3 <= tally.blocks - tally.coded <= 2 * tally.blocks / 3,
             "skipped share outside a third to two thirds")
     require(name, tally.zero > 0 and tally.margin_only > 0, "one of the skip reasons is missing")
+
+
+# Exact skip offsets
+
+# Beats at these first QPs cover all four lane rotations at both ends of the table
+EXACT_FIRSTS = (0, 1, 2, 3, 48, 49, 50, 51)
+EXACT_LOW_BITS = 8
+LAMBDA_MAX = 65535
+LAMBDA_SPAN = 8192
+OFFSET_MIN = -(1 << 23)
+OFFSET_MAX = (1 << 23) - 1
+
+
+@dataclass
+class ExactCtu:
+    """A CTU whose skip offset sits exactly on the margin of one of its blocks.
+
+    A held CTU has offset == margin, so the block is not skipped. A skipped CTU
+    has offset == margin + 1. The block is the first one of the CTU's block
+    row 0 with a nonzero level, whose margin does not depend on the offset.
+    """
+    first: int
+    lane: int
+    held: bool
+    lam: int = None
+    offset: int = None
+    block: tuple = None
+    margin: int = None
+
+    @property
+    def qp(self):
+        return self.first + self.lane
+
+
+def exact_sequence():
+    """The CTUs of the exact-offset row in stream order.
+
+    Each offsets beat is followed by one CTU for every QP it writes. Every
+    first QP has two such beats, one for held CTUs and then one for skipped.
+    """
+    sequence = []
+    for first in EXACT_FIRSTS:
+        for held in (True, False):
+            sequence += [ExactCtu(first, lane, held) for lane in range(4) if first + lane <= model.QP_MAX]
+    return sequence
+
+
+def block_margin(result, lam):
+    return sum(energy - ((lam * rate) >> 7) for energy, rate in zip(result.energies, result.rates))
+
+
+def tune_lambda(result, exact, taken):
+    """The lambda that gives the CTU a new offset whose low bits are all 0
+    (held) or all 1 (skipped), or None.
+
+    We take the lowest such margin of a held CTU and the highest of a skipped
+    one. Most held offsets are then negative and skipped ones not, and the
+    held block of a QP mostly lies below its skipped block, so that an entry
+    that keeps an old value changes one of the two decisions.
+    """
+    mask = (1 << EXACT_LOW_BITS) - 1
+    energy = sum(result.energies)
+    r0, r1, r2, r3 = result.rates
+    if exact.held:
+        lambdas = range(LAMBDA_MAX, LAMBDA_MAX - LAMBDA_SPAN, -1)
+    else:
+        lambdas = range(LAMBDA_SPAN)
+    for lam in lambdas:
+        margin = energy - (lam * r0 >> 7) - (lam * r1 >> 7) - (lam * r2 >> 7) - (lam * r3 >> 7)
+        offset = margin if exact.held else margin + 1
+        low = offset & mask
+        if (low == 0 if exact.held else low == mask) and offset not in taken and OFFSET_MIN <= offset <= OFFSET_MAX:
+            return lam
+    return None
+
+
+def nudged(sources):
+    """The block's sources as sent, then with runs of one to three samples
+    moved by one step.
+
+    The rates of a block can leave whole classes of margins out of reach of
+    any lambda. Four equal rates, for example, tie the margin modulo 4 to the
+    number of odd residuals. Changed samples move the energy and that number
+    and bring the classes back.
+    """
+    yield sources
+    samples = [(q, v, u) for q in range(4) for v in range(4) for u in range(4)]
+    for count in (1, 2, 3):
+        for start in range(len(samples) - count + 1):
+            changed = [[list(row) for row in block] for block in sources]
+            for q, v, u in samples[start:start + count]:
+                value = changed[q][v][u]
+                changed[q][v][u] = value + 1 if value < 255 else value - 1
+            yield changed
+
+
+def exact_row(scene, slot, kept):
+    """Row whose CTUs each have one block right at the skip offset.
+
+    With first_row set, block row 0 is a chain in which each block depends
+    only on its left neighbour. We walk that chain CTU by CTU and tune each
+    CTU at its first block with a nonzero level, whose margin does not depend
+    on the CTU's offset.
+    """
+    sequence = exact_sequence()
+    n = len(sequence)
+    if scene.width != model.CTU_SIZE * n:
+        raise ValueError(f"the exact-offset row needs a scene of {n} CTUs")
+    plan = RowPlan(scene, slot=slot, r=0, first_row=True, qps=[e.qp for e in sequence],
+                   lambdas=[], exact=sequence)
+    window = scene.window(plan.r)
+    right_limit = model.CTU_SIZE * n - 4
+    taken = set()
+    left = None
+
+    def positions(i):
+        return [(8 * i + 4 * (q % 2), 64 * plan.r + 4 * (q // 2)) for q in range(4)]
+
+    def decide(i, ctu, sources):
+        return model.decide_block(i, 0, ctu, left, None, window, sources, right_limit, kept)
+
+    for c, exact in enumerate(sequence):
+        ctu = model.Ctu(slot=slot, ctu_col=c, first_row=True, last_in_row=c == n - 1, qp=exact.qp,
+                        lam=0, ref_idx=plan.ref_idx, rate_table=RATE_TABLE, offset=0,
+                        dead_zone=DEAD_ZONE)
+        ctu.vectors = {(x, 0): plan.vector(8 * c + x, 0) for x in range(8)}
+
+        # Blocks with all levels zero are skipped whatever the offset
+        i = 8 * c
+        sources = [scene.source_block(x, y) for x, y in positions(i)]
+        result = decide(i, ctu, sources)
+        while result.zero and i < 8 * c + 7:
+            left = result.context()
+            i += 1
+            sources = [scene.source_block(x, y) for x, y in positions(i)]
+            result = decide(i, ctu, sources)
+        if result.zero:
+            raise SystemExit(f"CTU {c} of the exact-offset row has no nonzero block in block row 0")
+
+        # Lambda first, then small changes of the block's source
+        for candidate in nudged(sources):
+            result = decide(i, ctu, candidate)
+            lam = None if result.zero else tune_lambda(result, exact, taken)
+            if lam is not None:
+                break
+        else:
+            raise SystemExit(f"no lambda puts a margin of CTU {c} on an exact offset")
+        for (x, y), block in zip(positions(i), candidate):
+            scene.sources[x, y] = block
+
+        exact.lam = lam
+        exact.margin = block_margin(result, lam)
+        exact.offset = exact.margin + (0 if exact.held else 1)
+        exact.block = (i, 0)
+        taken.add(exact.offset)
+        ctu.lam = lam
+        ctu.offset = exact.offset
+        plan.lambdas.append(lam)
+
+        # Rest of the chain with the chosen values
+        for i in range(i, 8 * c + 8):
+            left = decide(i, ctu, [scene.source_block(x, y) for x, y in positions(i)]).context()
+
+    # One offsets beat ahead of each run of CTUs that shares it. A lane above QP 51 carries the
+    # lowest offset, which the engine must ignore.
+    for c, exact in enumerate(sequence):
+        if exact.lane == 0:
+            values = [OFFSET_MIN] * 4
+            for member in sequence[c:c + 4]:
+                if member.first == exact.first and member.held == exact.held:
+                    values[member.lane] = member.offset
+            plan.before_header[c] = [offsets_beat(exact.first, values)]
+    return plan
+
+
+def unchanged_offsets(results):
+    """For each CTU, the offsets that leave every decision of the CTU as it
+    is, as (lo, hi) for those above lo and at most hi (None for no bound).
+
+    CTUs come in the order of their first decision, which is header order.
+    """
+    ctus = {}
+    for r in results:
+        margins = ctus.setdefault(id(r.ctu), (r.ctu, []))[1]
+        if not r.zero:
+            margins.append(r.margin)
+    ranges = []
+    for ctu, margins in ctus.values():
+        below = [m for m in margins if m < ctu.offset]
+        above = [m for m in margins if m >= ctu.offset]
+        ranges.append((max(below, default=None), min(above, default=None)))
+    return ranges
+
+
+def offset_events(desc):
+    """Skip offset writes as (first, lane, value) and headers as their QP, in stream order."""
+    events = []
+    for beat in desc:
+        beat_type = model.bits(beat, 127, 124)
+        if beat_type == model.BEAT_OFFSETS:
+            first = model.bits(beat, 101, 96)
+            events += [(first, lane, model.signed(model.bits(beat, 24 * lane + 23, 24 * lane), 24))
+                       for lane in range(4) if first + lane <= model.QP_MAX]
+        elif beat_type == model.BEAT_HEADER:
+            events.append(min(model.bits(beat, 16, 11), model.QP_MAX))
+    return events
+
+
+def fault_shows(events, ranges, port, change):
+    """Whether a fault of one beat lane changes a decision somewhere.
+
+    change maps a value the lane writes to the value stored, or to None when
+    the write is lost. The first decision that a fault changes shows with all
+    earlier ones unchanged, so it is enough that the faulty offset copy of
+    one CTU leaves its range. An entry that was never written holds its
+    power-up value, which shows whatever it is when the ranges of the CTUs
+    reading it have nothing in common.
+    """
+    table = [None] * (model.QP_MAX + 1)
+    unknown = {}
+    header = 0
+    for event in events:
+        if isinstance(event, tuple):
+            first, lane, value = event
+            stored = change(value) if (first, lane) == port else value
+            if stored is not None:
+                table[first + lane] = stored
+            continue
+        lo, hi = ranges[header]
+        header += 1
+        copy = table[event]
+        if copy is None:
+            common_lo, common_hi = unknown.get(event, (None, None))
+            if lo is not None and (common_lo is None or lo > common_lo):
+                common_lo = lo
+            if hi is not None and (common_hi is None or hi < common_hi):
+                common_hi = hi
+            unknown[event] = (common_lo, common_hi)
+        elif (lo is not None and copy <= lo) or (hi is not None and copy > hi):
+            return True
+    return any(lo is not None and hi is not None and lo >= hi for lo, hi in unknown.values())
+
+
+def stuck_bit(bit, level):
+    def change(value):
+        word = value & 0xFFFFFF
+        return model.signed(word | 1 << bit if level else word & ~(1 << bit), 24)
+    return change
+
+
+def offset_faults(results, case, plan):
+    """Lost writes and stuck bits of every beat lane of the exact-offset row
+    that change a decision, by lane."""
+    events = offset_events(case.desc)
+    ranges = unchanged_offsets(results)
+    found = {}
+    for port in sorted({(e.first, e.lane) for e in plan.exact}):
+        faults = found.setdefault(port, set())
+        if fault_shows(events, ranges, port, lambda value: None):
+            faults.add("lost")
+        for bit in range(24):
+            for level in (0, 1):
+                if fault_shows(events, ranges, port, stuck_bit(bit, level)):
+                    faults.add((bit, level))
+    return found
 
 
 # Cases
@@ -404,7 +672,7 @@ def check_stalls(name, results, case):
     return tally
 
 
-def config_case():
+def config_case(kept):
     rng = random.Random("config")
     scene = Scene(4, 4)
     case = Case("config")
@@ -445,6 +713,10 @@ def config_case():
                      },
                      among_vectors={0: {16: [vector_beat([(-3000, 3000)] * 4, rng)]}})
     case.add_row(second, junk=rng)
+
+    # Bright, lightly noisy source, so that blocks have nonzero levels up to QP 51
+    lit = Profile(noise=((8.0, 1),), brightness=60, wrong=0.0)
+    case.add_row(exact_row(Scene(40, len(exact_sequence()), profile=lit), slot=6, kept=kept), junk=rng)
     return case
 
 
@@ -461,7 +733,38 @@ def check_config(name, results, case):
     require(name, {0, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15} <= types, "an ignored beat type is missing")
     require(name, any(model.bits(beat, 16, 11) > model.QP_MAX for beat in case.desc
                       if model.bits(beat, 127, 124) == model.BEAT_HEADER), "no header QP above 51")
+    check_exact(name, results, case, tally)
     return tally
+
+
+def check_exact(name, results, case, tally):
+    plan = case.rows[-1]
+    require(name, plan.exact is not None, "no exact-offset row")
+    blocks = {(r.ctu.ctu_col, r.i, r.j): r for r in results if r.ctu.slot == plan.slot}
+    for c, exact in enumerate(plan.exact):
+        r = blocks[(c, *exact.block)]
+        require(name, not r.zero and r.ctu.offset == exact.offset and r.ctu.qp == exact.qp,
+                f"CTU {c} of the exact-offset row lost its block")
+        require(name, r.margin == r.ctu.offset - (0 if exact.held else 1) and r.skip != exact.held,
+                f"CTU {c} of the exact-offset row is not on its offset")
+    offsets = [exact.offset for exact in plan.exact]
+    require(name, len(set(offsets)) == len(offsets), "two exact offsets are equal")
+
+    for first in EXACT_FIRSTS:
+        for held in (True, False):
+            lanes = {e.lane for e in plan.exact if e.first == first and e.held == held}
+            require(name, lanes == {lane for lane in range(4) if first + lane <= model.QP_MAX},
+                    f"a QP of the beat at first QP {first} has no CTU")
+
+    faults = offset_faults(results, case, plan)
+    for (first, lane), found in faults.items():
+        where = f"lane {lane} of the offsets beat at first QP {first}"
+        require(name, "lost" in found, f"a lost write of {where} changes no decision")
+        require(name, all((bit, level) in found for bit in range(EXACT_LOW_BITS) for level in (0, 1)),
+                f"a stuck low bit of {where} changes no decision")
+    stuck_found = sum(len(found - {"lost"}) for found in faults.values())
+    tally.extra = (f"\n{name:8s} exact offsets on {len(faults)} beat lanes: lost writes seen on all,"
+                   f" stuck bits seen {stuck_found} of {48 * len(faults)}")
 
 
 def reset_cases():
@@ -635,15 +938,16 @@ def check_zero(name, results, case):
     return tally
 
 
-CASES = [
-    ("workload", workload_case, check_workload),
-    ("stalls", stalls_case, check_stalls),
-    ("config", config_case, check_config),
-    ("slots", slots_case, check_slots),
-    ("clamp", clamp_case, check_clamp),
-    ("bottom", bottom_case, check_bottom),
-    ("zero", zero_case, check_zero),
-]
+def case_list(kept):
+    return [
+        ("workload", workload_case, check_workload),
+        ("stalls", stalls_case, check_stalls),
+        ("config", lambda: config_case(kept), check_config),
+        ("slots", slots_case, check_slots),
+        ("clamp", clamp_case, check_clamp),
+        ("bottom", bottom_case, check_bottom),
+        ("zero", zero_case, check_zero),
+    ]
 
 
 def main():
@@ -652,7 +956,7 @@ def main():
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     args = parser.parse_args()
 
-    for name, build, check in CASES:
+    for name, build, check in case_list(args.kept_coeffs):
         case = build()
         engine = model.SkipEngine(args.kept_coeffs)
         results = engine.run(case.desc, case.src, case.fill)

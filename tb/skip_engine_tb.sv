@@ -12,6 +12,21 @@ module skip_engine_tb;
   localparam int TAIL_CYCLES = 400;
   localparam int STARTUP_RESET_CYCLES = 5;
   localparam int MIN_PAUSE = 12;
+  localparam int CTU_CYCLES = 384;
+  localparam int MAX_DIAGONALS = 8 * MAX_CTUS + 7;
+
+  // The reset run cuts its first row with a one-cycle reset while the engine issues the last 4x4
+  // block of a pair. We send the cut block's beats after a pause long enough that the engine waits
+  // for nothing else. It then issues the block in the cycle after its fourth beat and the last 4x4
+  // block three cycles later.
+  localparam int CUT_PAUSE = 128;
+  localparam int CUT_DELAY = 4;
+  localparam int FIRST_RELEASING_DIAGONAL = 11;
+
+  // After the reset the source waits this long before each block of block row 7. The fill, offered
+  // in every cycle, then runs as far ahead as its ring credits allow while the pair still has to read
+  // its oldest strip.
+  localparam int RING_PAUSE = 40;
 
   localparam int DESC = 0;
   localparam int SRC = 1;
@@ -68,6 +83,8 @@ module skip_engine_tb;
   logic [63:0]  dec_expected [DEC_CAPACITY];
   logic [31:0]  meta_words [META_CAPACITY];
   bit           src_pause_point [SRC_CAPACITY];
+  bit           src_row_seven [SRC_CAPACITY];
+  int           diagonal_last_beat [MAX_DIAGONALS];
 
   int parts;
   int stream_base [2][3];
@@ -128,7 +145,9 @@ module skip_engine_tb;
   int mid_reset_state;
   int mid_reset_left;
   int mid_reset_length;
-  int mid_reset_trigger;
+  int cut_beat;
+  int cut_first_cycle;
+  int cut_last_cycle;
   int mid_reset_cycle;
   int pre_decisions;
   bit post_first_checked;
@@ -313,6 +332,9 @@ module skip_engine_tb;
         if (map_beat + 4 > stream_count[part][SRC])
           finish_fail($sformatf("%s: src.hex ends inside block (%0d, %0d) of row %0d", case_dir[part], i, j, row));
         src_pause_point[stream_base[part][SRC] + map_beat] = (j >= 1);
+        src_row_seven[stream_base[part][SRC] + map_beat] = (j == 7);
+        if (part == 0 && row == 0)
+          diagonal_last_beat[d] = map_beat;
         if (row == 0 && j == 0 && i % 8 == 0 && part == 0 && ctu_first_beat[i / 8] != map_beat)
           finish_fail($sformatf("%s: meta.hex puts CTU %0d at source beat %0d, the issue order at %0d",
                                 case_dir[part], i / 8, ctu_first_beat[i / 8], map_beat));
@@ -380,6 +402,14 @@ module skip_engine_tb;
     row_lengths[part] = lengths;
   endtask
 
+  // The cut block closes the first odd diagonal from pair 5 on that lies in the second half of the
+  // first row, so that its last 4x4 block gives a ring credit back.
+  task automatic choose_cut();
+    for (int d = FIRST_RELEASING_DIAGONAL; d <= 8 * row0_ctus[0] + 6 && cut_beat < 0; d += 2)
+      if (diagonal_last_beat[d] >= 2 * row0_decisions[0])
+        cut_beat = diagonal_last_beat[d];
+  endtask
+
   // Options and set-up
 
   task automatic setup();
@@ -409,8 +439,12 @@ module skip_engine_tb;
     if (random_state == 0)
       random_state = 32'h1;
 
-    for (int k = 0; k < SRC_CAPACITY; k++)
+    for (int k = 0; k < SRC_CAPACITY; k++) begin
       src_pause_point[k] = 1'b0;
+      src_row_seven[k] = 1'b0;
+    end
+    for (int d = 0; d < MAX_DIAGONALS; d++)
+      diagonal_last_beat[d] = -1;
 
     if (reset_mode) begin
       parts = 2;
@@ -463,9 +497,11 @@ module skip_engine_tb;
     mid_reset_cycle = -1;
     pre_decisions = 0;
     post_first_checked = 1'b0;
-    mid_reset_trigger = row0_decisions[0] / 2;
-    if (mid_reset_trigger < 1)
-      mid_reset_trigger = 1;
+    cut_first_cycle = -1;
+    cut_last_cycle = -1;
+    cut_beat = -1;
+    if (reset_mode)
+      choose_cut();
 
     mid_sampled = 1'b0;
     mid_readies = '0;
@@ -548,6 +584,10 @@ module skip_engine_tb;
   endtask
 
   task automatic take_beat(int s);
+    if (s == SRC && reset_mode && active_part == 0 && next_beat[SRC] == cut_beat)
+      cut_first_cycle = cycle;
+    if (s == SRC && reset_mode && active_part == 0 && next_beat[SRC] == cut_beat + 3)
+      cut_last_cycle = cycle;
     if (s == SRC && active_part == 0 && next_ctu < row0_ctus[0] && next_beat[SRC] == ctu_first_beat[next_ctu]) begin
       ctu_accept_cycle[next_ctu] = cycle;
       next_ctu++;
@@ -612,6 +652,8 @@ module skip_engine_tb;
       taken[s] = 1'b0;
       next_beat[s] = 0;
     end
+    pause_left = 0;
+    paused_beat = -1;
     pre_decisions = dec_next - dec_base[0];
     dec_next = dec_base[1];
     dec_end = dec_base[1] + dec_count[1];
@@ -629,6 +671,12 @@ module skip_engine_tb;
     phase_left = 100 + int'(next_random() % 1400);
   endtask
 
+  task automatic start_pause(int length);
+    pause_left = length;
+    paused_beat = next_beat[SRC];
+    pause_count++;
+  endtask
+
   task automatic choose_offers();
     for (int s = 0; s < 3; s++) begin
       int index;
@@ -638,10 +686,15 @@ module skip_engine_tb;
       offer[s] = 1'b0;
       if (next_beat[s] >= stream_count[active_part][s])
         continue;
-      if (s == SRC && stall_mode && src_pause_point[index] && paused_beat != next_beat[s] && next_random() % 3 == 0) begin
-        pause_left = MIN_PAUSE + int'(next_random() % 24);
-        paused_beat = next_beat[s];
-        pause_count++;
+      if (s == SRC && reset_mode && active_part == 0 && next_beat[s] >= cut_beat + 4)
+        continue;
+      if (s == SRC && paused_beat != next_beat[s]) begin
+        if (stall_mode && src_pause_point[index] && next_random() % 3 == 0)
+          start_pause(MIN_PAUSE + int'(next_random() % 24));
+        else if (reset_mode && active_part == 0 && next_beat[s] == cut_beat)
+          start_pause(CUT_PAUSE);
+        else if (reset_mode && active_part == 1 && src_row_seven[index])
+          start_pause(RING_PAUSE);
       end
       if (s == SRC && pause_left > 0) begin
         pause_left--;
@@ -671,10 +724,14 @@ module skip_engine_tb;
     // Reset control
     if (cycle < STARTUP_RESET_CYCLES) begin
       rst_n = 1'b0;
-    end else if (reset_mode && mid_reset_state == RESET_PENDING && active_part == 0 && dec_next - dec_base[0] >= mid_reset_trigger) begin
+    end else if (reset_mode && mid_reset_state == RESET_PENDING && cut_last_cycle >= 0
+                 && cycle == cut_last_cycle + CUT_DELAY) begin
+      if (cut_last_cycle - cut_first_cycle != 3)
+        finish_fail($sformatf("the four beats of the cut block were taken in cycles %0d to %0d, not back to back",
+                              cut_first_cycle, cut_last_cycle));
       rst_n = 1'b0;
       mid_reset_state = RESET_ACTIVE;
-      mid_reset_left = 3 + int'(next_random() % 4);
+      mid_reset_left = 1;
       mid_reset_length = mid_reset_left;
       mid_reset_cycle = cycle;
     end else if (mid_reset_state == RESET_ACTIVE) begin
@@ -758,6 +815,8 @@ module skip_engine_tb;
                ctu_accept_cycle[first], ctu_accept_cycle[last]);
       $display("FIGURE cycles_per_ctu %0d", per_ctu);
       $display("FIGURE row_cycles %0d", row_end_cycle - ctu_accept_cycle[0]);
+      if (per_ctu > CTU_CYCLES)
+        finish_fail($sformatf("%0d cycles a CTU in the middle of the row, more than %0d", per_ctu, CTU_CYCLES));
     end
 
     if (reset_mode)
