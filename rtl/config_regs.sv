@@ -24,6 +24,7 @@ module config_regs (
   logic          offset_gclk;
   logic          deadzone_gclk;
   logic [63:0]   first_onehot;
+  logic [63:0]   qp_onehot;
   logic [51:0]   offset_load;
   logic [1:0]    lane_source [4];
   logic [23:0]   lane [4];
@@ -87,7 +88,15 @@ module config_regs (
     end
   end
 
-  assign offset = offsets[offset_qp];
+  // Offset read as a one-hot AND-OR
+  assign qp_onehot = 64'd1 << offset_qp;
+
+  always_comb begin
+    offset = '0;
+    for (int e = 0; e < 52; e++) begin
+      offset = offset | (offsets[e] & {24{qp_onehot[e]}});
+    end
+  end
 
   // Dead-zone offset
   always_ff @(posedge deadzone_gclk) begin

@@ -19,12 +19,17 @@ module dec_fifo (
   logic [2:0]     head;
   logic [2:0]     tail;
   logic [3:0]     count;
+  logic [3:0]     count_kept;
+  logic [3:0]     count_taken;
   logic           pop;
   logic           entry_gclk;
   logic           out_gclk;
 
-  // dec_ready moves the next decision into the output register in the cycle it is seen
+  // dec_ready moves the next decision into the output register in the cycle it is seen. It arrives late,
+  // so it only picks between the two next counts.
   assign pop = (count != 4'd0) & (!dec_valid | dec_ready);
+  assign count_kept = count + {3'd0, push};
+  assign count_taken = count_kept - 4'd1;
 
   clock_gate u_entry_gate (
     .clk     (clk),
@@ -46,7 +51,7 @@ module dec_fifo (
     end else begin
       head <= head + {2'd0, pop};
       tail <= tail + {2'd0, push};
-      count <= count + {3'd0, push} - {3'd0, pop};
+      count <= pop ? count_taken : count_kept;
       pop_q <= pop;
     end
   end

@@ -141,10 +141,12 @@ module decide #(
   end
 
   // margin loop
-  // The comparison with the offset is its own three-input sum, so that it runs
-  // beside the accumulating adder instead of after it.
+  // A decision is made only at the fourth 4x4 block, so the comparison and the cost take
+  // the sum with margin_q, and the first-block select acts on the register input alone.
+  // The comparison with the offset is its own three-input sum, so that it runs beside the
+  // accumulating adder instead of after it.
   logic signed [23:0] margin_q;
-  logic signed [23:0] margin_base;
+  logic signed [23:0] margin_added;
   logic signed [23:0] margin_next;
   logic               below_offset;
   logic               zero_q;
@@ -156,16 +158,16 @@ module decide #(
     logic [24:0] compare_sum;
     logic [24:0] compare_carry;
     logic [24:0] compare_total;
-    logic [24:0] base_wide;
+    logic [24:0] margin_wide;
     logic [24:0] term_wide;
     logic [24:0] offset_inverted;
-    margin_base = first_2 ? '0 : margin_q;
-    margin_next = margin_base + 24'(term_2);
-    base_wide = 25'(margin_base);
+    margin_added = margin_q + 24'(term_2);
+    margin_next = first_2 ? 24'(term_2) : margin_added;
+    margin_wide = 25'(margin_q);
     term_wide = 25'(term_2);
     offset_inverted = ~25'($signed(offset_2));
-    compare_sum = base_wide ^ term_wide ^ offset_inverted;
-    compare_carry = {((base_wide[23:0] & term_wide[23:0]) | (base_wide[23:0] & offset_inverted[23:0]) | (term_wide[23:0] & offset_inverted[23:0])), 1'b1};
+    compare_sum = margin_wide ^ term_wide ^ offset_inverted;
+    compare_carry = {((margin_wide[23:0] & term_wide[23:0]) | (margin_wide[23:0] & offset_inverted[23:0]) | (term_wide[23:0] & offset_inverted[23:0])), 1'b1};
     compare_total = compare_sum + compare_carry;
     below_offset = compare_total[24];
     zero_all = (first_2 | zero_q) & zero_2;
@@ -194,8 +196,8 @@ module decide #(
   always_comb begin
     logic high_margin;
     logic middle_margin;
-    high_margin = !margin_next[23] && (|margin_next[22:16]);
-    middle_margin = !margin_next[23] && (|margin_next[22:12]);
+    high_margin = !margin_added[23] && (|margin_added[22:16]);
+    middle_margin = !margin_added[23] && (|margin_added[22:12]);
     skip_next = zero_all | below_offset;
     if (skip_next) begin
       cost_next = 2'd0;

@@ -56,7 +56,6 @@ module desc_unit (
   logic [1:0]          skid_fill;
   logic                skid_capture;
   logic                skid_pop;
-  logic                skid_gclk;
   logic [127:0]        beat;
   logic [3:0]          beat_type;
   logic                beat_valid;
@@ -69,27 +68,39 @@ module desc_unit (
 
   logic                take_header;
   logic                take_vector;
+  logic                param_pending;
+  logic                param_slot;
+  logic [5:0]          param_qp;
   logic [5:0]          qp_clamped;
   logic [11:0]         qp_times43;
   logic [3:0]          qp_div6;
   logic [2:0]          qp_mod6;
 
+  logic [31:0]         beat_select;
+  logic [3:0]          lane_select;
   logic [1:0][111:0]   slot_vectors;
   logic [111:0]        vector_beat;
 
-  // Skid entries from the port
+  // Skid entries from the port, gated one by one
   assign skid_capture = skid_tail ^ skid_pending;
   assign skid_fill = skid_count + {1'b0, skid_pending};
 
-  clock_gate u_skid_gate (
-    .clk     (clk),
-    .enable  (desc_ready),
-    .scan_en (scan_en),
-    .gclk    (skid_gclk)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic         entry_gclk;
+    logic [127:0] stored;
 
-  always_ff @(posedge skid_gclk) begin
-    skid[skid_capture] <= desc_data;
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (desc_ready & (skid_capture == e[0])),
+      .scan_en (scan_en),
+      .gclk    (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      stored <= desc_data;
+    end
+
+    assign skid[e] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -129,13 +140,32 @@ module desc_unit (
   assign config_deadzone_we = beat_valid & (beat_type == 4'd5);
   assign config_deadzone_wdata = beat[8:0];
 
-  // QP clamp and split. We take qp / 6 as (qp * 43) >> 8, which is exact up to 51.
+  // QP stage. A header's QP parameters and skip offset are formed in the cycle after the header, from its
+  // registered QP. A configuration beat decoded in that cycle writes only at its end, so the offset read
+  // is still the one that stood at the header.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      param_pending <= 1'b0;
+    end else begin
+      param_pending <= take_header;
+    end
+  end
+
   assign qp_clamped = (beat[16:11] > 6'd51) ? 6'd51 : beat[16:11];
-  assign qp_times43 = {1'b0, qp_clamped, 5'd0} + {3'd0, qp_clamped, 3'd0}
-                    + {5'd0, qp_clamped, 1'b0} + {6'd0, qp_clamped};
+
+  always_ff @(posedge clk) begin
+    if (take_header) begin
+      param_slot <= next_slot;
+      param_qp <= qp_clamped;
+    end
+  end
+
+  // QP split. We take qp / 6 as (qp * 43) >> 8, which is exact up to 51.
+  assign qp_times43 = {1'b0, param_qp, 5'd0} + {3'd0, param_qp, 3'd0}
+                    + {5'd0, param_qp, 1'b0} + {6'd0, param_qp};
   assign qp_div6 = qp_times43[11:8];
-  assign qp_mod6 = 3'(qp_clamped - {qp_div6, 2'd0} - {1'b0, qp_div6, 1'b0});
-  assign config_offset_qp = qp_clamped;
+  assign qp_mod6 = 3'(param_qp - {qp_div6, 2'd0} - {1'b0, qp_div6, 1'b0});
+  assign config_offset_qp = param_qp;
 
   // Slot state
   always_ff @(posedge clk) begin
@@ -182,10 +212,12 @@ module desc_unit (
     end
   end
 
-  // Slot registers, gated as a header bank and sixteen vector banks per slot
+  // Slot registers, gated as a header bank, a QP bank and sixteen vector banks per slot
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic           header_write;
     logic           header_gclk;
+    logic           param_write;
+    logic           param_gclk;
     logic [2:0]     stream;
     logic [5:0]     ctu_col;
     logic           first_row;
@@ -215,11 +247,23 @@ module desc_unit (
       last_in_row <= beat[10];
       lambda <= beat[32:17];
       ref_idx <= beat[36:33];
+      rate_table <= config_rate_table;
+      deadzone <= config_deadzone;
+    end
+
+    assign param_write = param_pending & (param_slot == s[0]);
+
+    clock_gate u_param_gate (
+      .clk     (clk),
+      .enable  (param_write),
+      .scan_en (scan_en),
+      .gclk    (param_gclk)
+    );
+
+    always_ff @(posedge param_gclk) begin
       qp_mod6_q <= qp_mod6;
       qp_div6_q <= qp_div6;
-      rate_table <= config_rate_table;
       offset <= config_offset;
-      deadzone <= config_deadzone;
     end
 
     for (genvar b = 0; b < 16; b++) begin : g_vector
@@ -254,11 +298,29 @@ module desc_unit (
     assign slot_rate_table[s] = rate_table;
     assign slot_offset[s] = offset;
     assign slot_deadzone[s] = deadzone;
-    assign slot_vectors[s] = vectors[{vector_blk_x, vector_blk_y[2]}];
+
+    always_comb begin
+      slot_vectors[s] = '0;
+      for (int b = 0; b < 16; b++) begin
+        slot_vectors[s] = slot_vectors[s] | (vectors[b] & {112{beat_select[16*s + b]}});
+      end
+    end
   end
 
   // Coarse vector read
-  assign vector_beat = slot_vectors[vector_slot];
-  assign coarse_vector = vector_beat[28*vector_blk_y[1:0] +: 28];
+  // The beat and lane selects are registered one-hot a cycle behind the scheduler's position, so that
+  // they drive the wide read directly. The predictor's preparation stages leave room for that cycle.
+  always_ff @(posedge clk) begin
+    beat_select <= 32'd1 << {vector_slot, vector_blk_x, vector_blk_y[2]};
+    lane_select <= 4'd1 << vector_blk_y[1:0];
+  end
+
+  always_comb begin
+    vector_beat = slot_vectors[0] | slot_vectors[1];
+    coarse_vector = '0;
+    for (int t = 0; t < 4; t++) begin
+      coarse_vector = coarse_vector | (vector_beat[28*t +: 28] & {28{lane_select[t]}});
+    end
+  end
 
 endmodule

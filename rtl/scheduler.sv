@@ -53,6 +53,8 @@ module scheduler #(
   logic [5:0]        last_ctu;
   logic [7:0]        row_strip_total;
   logic [7:0]        row_strips;
+  logic [7:0]        row_strips_kept;
+  logic [7:0]        row_strips_added;
   logic              row_ending;
   logic [3:0]        held;
   logic [2:0]        src_owed;
@@ -188,13 +190,17 @@ module scheduler #(
   end
 
   // Strips of the current row written so far. The count runs on into the next row's strips, and the
-  // cycle after the row's last block takes the row's own 4n off.
+  // cycle after the row's last block takes the row's own 4n off. strip_done comes late from the fill
+  // write, so it only picks between the two next counts.
+  assign row_strips_kept = row_strips - (row_ending ? row_strip_total : 8'd0);
+  assign row_strips_added = row_strips_kept + 8'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       row_strips <= 8'd0;
       row_ending <= 1'b0;
     end else begin
-      row_strips <= row_strips + {7'd0, strip_done} - (row_ending ? row_strip_total : 8'd0);
+      row_strips <= strip_done ? row_strips_added : row_strips_kept;
       row_ending <= start & row_last;
     end
   end

@@ -35,8 +35,8 @@ module skip_engine #(
   localparam int ALIGN_LATENCY = 1;
   localparam int RESIDUAL_LATENCY = 3;
   localparam int TRANSFORM_LATENCY = 3;
-  localparam int QUANTIZER_LATENCY = 2;
-  localparam int RATE_LATENCY = 2;
+  localparam int QUANTIZER_LATENCY = 3;
+  localparam int RATE_LATENCY = 1;
   localparam int DECIDE_LATENCY = 3;
 
   // Cycles from the issue of an 8x8 block to its decision. The first 4x4 block reaches the window
@@ -142,13 +142,13 @@ module skip_engine #(
   logic [16*KEPT_COEFFS-1:0] coeff;
   logic                 quant_valid;
   logic [ENERGY_TAG_W-1:0] quant_tag;
-  logic [4*KEPT_COEFFS-1:0] level;
+  logic [8*KEPT_COEFFS-1:0] entry;
+  logic                 quant_zero;
   logic                 quant_slot;
   logic                 rate_valid;
   logic [ENERGY_TAG_W-1:0] rate_tag;
   logic [11:0]          rate;
   logic                 rate_zero;
-  logic                 rate_slot;
   logic                 decide_slot;
   logic                 done_valid;
   logic [TAG_W-1:0]     done_tag;
@@ -333,38 +333,38 @@ module skip_engine #(
 
   // Window and source
   window_store u_window (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .rst_q          (rst_q),
-    .scan_en        (scan_en),
-    .fill_valid     (fill_valid),
-    .fill_data      (fill_data),
-    .fill_ready     (fill_ready),
-    .s2_valid       (s2_valid),
-    .s2_q           (s2_q),
-    .s2_fx          (s2_fx),
-    .s2_fy          (s2_fy),
-    .s2_blk_x       (s2_blk_x),
-    .s2_blk_y       (s2_blk_y),
-    .s2_slot        (s2_slot),
-    .s2_ctu_odd     (s2_ctu_odd),
-    .s2_ctu_first   (s2_ctu_first),
-    .s2_ctu_last    (s2_ctu_last),
-    .s2_release     (s2_release),
-    .s2_row_end     (s2_row_end),
-    .s2_row_odd     (s2_row_odd),
-    .strip_done     (strip_done),
-    .fill_beat      (fill_beat),
-    .fill_level     (fill_level),
-    .s3_valid       (s3_valid),
-    .s3_q           (s3_q),
-    .s3_blk_x       (s3_blk_x),
-    .s3_blk_y       (s3_blk_y),
-    .s3_slot        (s3_slot),
-    .s3_byte_offset (s3_byte_offset),
-    .s3_left_odd    (s3_left_odd),
-    .s3_row_offset  (s3_row_offset),
-    .bank_data      (bank_data)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rst_q           (rst_q),
+    .scan_en         (scan_en),
+    .fill_valid      (fill_valid),
+    .fill_data       (fill_data),
+    .fill_ready      (fill_ready),
+    .s2_valid        (s2_valid),
+    .s2_q            (s2_q),
+    .s2_fx           (s2_fx),
+    .s2_fy           (s2_fy),
+    .s2_blk_x        (s2_blk_x),
+    .s2_blk_y        (s2_blk_y),
+    .s2_slot         (s2_slot),
+    .s2_ctu_odd      (s2_ctu_odd),
+    .s2_ctu_first    (s2_ctu_first),
+    .s2_ctu_last     (s2_ctu_last),
+    .s2_release      (s2_release),
+    .s2_row_end      (s2_row_end),
+    .s2_row_odd      (s2_row_odd),
+    .strip_done      (strip_done),
+    .fill_beat       (fill_beat),
+    .fill_level      (fill_level),
+    .s3_valid        (s3_valid),
+    .s3_q            (s3_q),
+    .s3_blk_x        (s3_blk_x),
+    .s3_blk_y        (s3_blk_y),
+    .s3_slot         (s3_slot),
+    .s3_byte_offset  (s3_byte_offset),
+    .s3_left_odd     (s3_left_odd),
+    .s3_row_offset   (s3_row_offset),
+    .bank_data       (bank_data)
   );
 
   src_fifo u_src (
@@ -435,37 +435,38 @@ module skip_engine #(
     .TAG_W       (ENERGY_TAG_W),
     .KEPT_COEFFS (KEPT_COEFFS)
   ) u_quantizer (
-    .clk       (clk),
-    .rst_q     (rst_q),
-    .scan_en   (scan_en),
-    .in_valid  (transform_valid),
-    .in_tag    (transform_tag),
-    .coeff     (coeff),
-    .qp_mod6   (slot_qp_mod6[quant_slot]),
-    .qp_div6   (slot_qp_div6[quant_slot]),
-    .deadzone  (slot_deadzone[quant_slot]),
-    .out_valid (quant_valid),
-    .out_tag   (quant_tag),
-    .level     (level)
+    .clk        (clk),
+    .rst_q      (rst_q),
+    .scan_en    (scan_en),
+    .in_valid   (transform_valid),
+    .in_tag     (transform_tag),
+    .in_slot    (quant_slot),
+    .coeff      (coeff),
+    .qp_mod6    (slot_qp_mod6),
+    .qp_div6    (slot_qp_div6),
+    .deadzone   (slot_deadzone),
+    .rate_table (slot_rate_table),
+    .out_valid  (quant_valid),
+    .out_tag    (quant_tag),
+    .entry      (entry),
+    .zero       (quant_zero)
   );
-
-  assign rate_slot = quant_tag[TAG_W-1];
 
   rate_estimator #(
     .TAG_W       (ENERGY_TAG_W),
     .KEPT_COEFFS (KEPT_COEFFS)
   ) u_rate (
-    .clk        (clk),
-    .rst_q      (rst_q),
-    .scan_en    (scan_en),
-    .in_valid   (quant_valid),
-    .in_tag     (quant_tag),
-    .level      (level),
-    .rate_table (slot_rate_table[rate_slot]),
-    .out_valid  (rate_valid),
-    .out_tag    (rate_tag),
-    .rate       (rate),
-    .zero       (rate_zero)
+    .clk       (clk),
+    .rst_q     (rst_q),
+    .scan_en   (scan_en),
+    .in_valid  (quant_valid),
+    .in_tag    (quant_tag),
+    .entry     (entry),
+    .in_zero   (quant_zero),
+    .out_valid (rate_valid),
+    .out_tag   (rate_tag),
+    .rate      (rate),
+    .zero      (rate_zero)
   );
 
   assign decide_slot = rate_tag[TAG_W-1];

@@ -20,22 +20,28 @@ module src_fifo (
   logic           pending;
   logic [3:0]     count;
   logic [2:0]     capture;
-  logic           entry_gclk;
   logic           source_gclk;
 
   assign level = count + {3'd0, pending};
   assign capture = tail + {2'd0, pending};
 
-  // Entries from the port
-  clock_gate u_entry_gate (
-    .clk     (clk),
-    .enable  (src_ready),
-    .scan_en (scan_en),
-    .gclk    (entry_gclk)
-  );
+  // Entries from the port, gated one by one so that the capture pointer drives eight enables
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic         entry_gclk;
+    logic [127:0] stored;
 
-  always_ff @(posedge entry_gclk) begin
-    entry[capture] <= src_data;
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (src_ready & (capture == 3'(e))),
+      .scan_en (scan_en),
+      .gclk    (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      stored <= src_data;
+    end
+
+    assign entry[e] = stored;
   end
 
   always_ff @(posedge clk) begin

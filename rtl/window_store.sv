@@ -47,7 +47,7 @@ module window_store (
   logic               fill_pending;
   logic [1:0]         fill_count;
   logic [1:0]         fill_capture;
-  logic               fill_gclk;
+  logic               fill_waiting;
   logic               fill_write;
   logic [511:0]       fill_word;
 
@@ -75,19 +75,26 @@ module window_store (
   logic [2:0]         right_position;
   logic               s3_gclk;
 
-  // Fill buffer entries
+  // Fill buffer entries, gated one by one so that the capture pointer drives three enables
   assign fill_level = fill_count + {1'b0, fill_pending};
   assign fill_capture = fill_pending ? ((fill_tail == 2'd2) ? 2'd0 : fill_tail + 2'd1) : fill_tail;
 
-  clock_gate u_fill_gate (
-    .clk     (clk),
-    .enable  (fill_ready),
-    .scan_en (scan_en),
-    .gclk    (fill_gclk)
-  );
+  for (genvar e = 0; e < 3; e++) begin : g_fill_entry
+    logic         entry_gclk;
+    logic [511:0] stored;
 
-  always_ff @(posedge fill_gclk) begin
-    fill_buffer[fill_capture] <= fill_data;
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (fill_ready & (fill_capture == 2'(e))),
+      .scan_en (scan_en),
+      .gclk    (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      stored <= fill_data;
+    end
+
+    assign fill_buffer[e] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -114,7 +121,8 @@ module window_store (
   // Fill writes and ring credits. A registered flag says whether a beat may go in, so that the write
   // decision, which fans out to every bank, stays a few gates deep.
   assign fill_word = fill_buffer[fill_head];
-  assign fill_write = (fill_level != 2'd0) & !s2_valid & credit_ok;
+  assign fill_waiting = fill_pending | (fill_count != 2'd0);
+  assign fill_write = fill_waiting & credit_ok & !s2_valid;
   assign strip_done = fill_write & (fill_beat == 5'd31);
   assign last_read = s2_valid & (s2_q == 2'd3);
   assign beat_next = fill_beat + {4'd0, fill_write};
