@@ -1,0 +1,135 @@
+# skip_engine implementation flow
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# Results repeat only at a fixed thread count, so every run uses the same one.
+THREADS ?= 8
+BUILD ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_CONFIG ?= signoff/skip_engine.toml
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# The platform sets its own list of cells to avoid, so the whole list is given here.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+export FLOW_HOME BUILD DONT_USE_CELLS
+
+# build/ is a link into /var/cache, whose target a fresh machine lacks.
+$(shell mkdir -p "$$(readlink -m build)")
+
+.PHONY: all synth floorplan place check early ci cases bench bench-mutants clean FORCE
+all: place
+
+# Stage stamps
+# A stamp holds the hashes of a stage's inputs and settings, and is rewritten only when
+# they change, so that make redoes a stage on content and not on file dates.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+
+define run_stage
+	@mkdir -p $(BUILD)/logs
+	@echo "$(1): log in $(BUILD)/logs/$(1).log"
+	@start=$$SECONDS; \
+	if ! $(OPENROAD) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1; then \
+	  tail -20 $(BUILD)/logs/$(1).log; exit 1; \
+	fi; \
+	echo "$(1): done in $$((SECONDS - start)) s"
+endef
+
+FLOW_TCL = flow/libraries.tcl constraints/func.sdc
+
+# Synthesis
+ORFS_WORK = $(abspath $(BUILD)/orfs)
+ORFS_NETLIST = $(ORFS_WORK)/results/asap7/skip_engine/base/1_2_yosys.v
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
+	PROJECT_DIR=$(CURDIR) RTL_FILES="$(abspath $(RTL_FILES))" NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+$(BUILD)/stamps/synth: $(RTL_FILES) flow/config.mk constraints/func.sdc FORCE
+	$(if $(RTL_FILES),,$(error design.json names no RTL files))
+	$(call write_stamp,$(DONT_USE_CELLS))
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth
+	@mkdir -p $(BUILD)/logs
+	@echo "1_synth: log in $(BUILD)/logs/1_synth.log"
+	@rm -rf $(ORFS_WORK)
+	@start=$$SECONDS; \
+	if ! $(ORFS) $(ORFS_NETLIST) > $(BUILD)/logs/1_synth.log 2>&1; then \
+	  tail -20 $(BUILD)/logs/1_synth.log; exit 1; \
+	fi; \
+	echo "1_synth: done in $$((SECONDS - start)) s"
+	cp $(ORFS_NETLIST) $@
+	@sed -n '/Printing statistics/,$$p' $(ORFS_WORK)/reports/asap7/skip_engine/base/synth_stat.txt | grep -E "cells$$|Chip area"
+
+# Floorplan and power grid
+$(BUILD)/stamps/floorplan: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_TCL) FORCE
+	$(call write_stamp,$(DONT_USE_CELLS))
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/floorplan
+	$(call run_stage,2_1_floorplan,floorplan)
+	@grep -E "^(Die|Cells|Utilization|Context)" $(BUILD)/logs/2_1_floorplan.log
+
+$(BUILD)/stamps/power_grid: $(BUILD)/2_1_floorplan.odb flow/power_grid.tcl $(FLOW_TCL) FORCE
+	$(call write_stamp)
+
+$(BUILD)/2_2_power_grid.odb: $(BUILD)/stamps/power_grid
+	$(call run_stage,2_2_power_grid,power_grid)
+
+# Scan flops, placement and scan chains
+$(BUILD)/stamps/scan: $(BUILD)/2_2_power_grid.odb flow/scan_replace.tcl $(FLOW_TCL) FORCE
+	$(call write_stamp)
+
+$(BUILD)/2_3_scan.odb: $(BUILD)/stamps/scan
+	$(call run_stage,2_3_scan,scan_replace)
+
+$(BUILD)/stamps/global_place: $(BUILD)/2_3_scan.odb flow/global_place.tcl $(FLOW_TCL) FORCE
+	$(call write_stamp,$(DONT_USE_CELLS))
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/stamps/global_place
+	$(call run_stage,3_1_global_place,global_place)
+
+$(BUILD)/stamps/scan_stitch: $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_TCL) FORCE
+	$(call write_stamp)
+
+$(BUILD)/3_2_scan_chains.odb: $(BUILD)/stamps/scan_stitch
+	$(call run_stage,3_2_scan_chains,scan_stitch)
+
+$(BUILD)/stamps/detail_place: $(BUILD)/3_2_scan_chains.odb flow/detail_place.tcl $(FLOW_TCL) FORCE
+	$(call write_stamp,$(DONT_USE_CELLS))
+
+$(BUILD)/3_3_place.odb: $(BUILD)/stamps/detail_place
+	$(call run_stage,3_3_place,detail_place)
+	@grep -E "^(Design area|worst slack|tns)" $(BUILD)/logs/3_3_place.log
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_2_power_grid.odb
+place: $(BUILD)/3_3_place.odb
+
+# Checks
+check: $(BUILD)/3_3_place.odb
+	openroad -python -exit scripts/check_floorplan.py $(BUILD)/2_3_scan.odb $(BUILD)/3_3_place.odb
+
+early: $(BUILD)/3_3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place.odb
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_function
+
+cases:
+	python3 model/gen_cases.py
+
+ci: bench-mutants place early check
+
+clean:
+	rm -rf $(BUILD)
