@@ -20,7 +20,7 @@ Processing order
 
 A CTU processed alone cannot reach 384 cycles. Each 8x8 block needs its left
 and above neighbours' results, so the chain from the top-left block of a CTU
-to its bottom-right block is 15 blocks long. With about 16 cycles from a
+to its bottom-right block is 15 blocks long. With about 20 cycles from a
 block's issue to its result, a lone CTU would idle about 60 issue cycles at
 each end. We therefore run one wavefront along the whole CTU row, issuing
 diagonal ``d = i + j`` after diagonal, eight blocks a diagonal in steady
@@ -84,20 +84,26 @@ stream flows at one beat a cycle.
 
 A row of ``n`` CTUs issues ``256n`` cycles of blocks and writes ``128n`` fill
 beats. On top of that come the scoreboard waits of the short diagonals at both
-ends, about 45 cycles a row, or 0.2% of a 60-CTU row. The sustained workload
+ends, 53 cycles for a 60-CTU row (0.2%), as the workload run measures. The sustained workload
 of the testbench measures both figures (``cycles_per_ctu`` and
 ``row_cycles``).
 
 Scoreboard
 ----------
 
-A block's context is written to the context registers 16 cycles after the
-block issues, and the predictor reads its neighbours' contexts one cycle after
-issue. The scheduler therefore issues block (i, j) only when its left
-neighbour (i - 1, j), or for ``i = 0`` the latest issued block of row
-``j - 1``, issued at least 16 cycles before. The requirement that a result be
-usable within 18 cycles of the block's first window read is checked by an RTL
-assertion on every block.
+A block's decision is made 20 cycles after the block issues: its fourth 4x4
+block issues three cycles after the first, and the pipeline below is 17
+cycles deep. The predictor takes the latest neighbour's skip flag in the very
+cycle that the decision is made, so the scheduler issues block (i, j) only
+when its left neighbour (i - 1, j), or for ``i = 0`` its above neighbour
+(0, j - 1), issued at least 19 cycles before. In the middle of a row the
+neighbours issued 32 and 36 cycles before, so the scoreboard only holds the
+short diagonals at the ends of a row.
+
+The result of a block is used 18 cycles after its first window read (the
+edge that ends cycle 2 of its first 4x4 block), which is the limit. An RTL
+assertion checks this for every block, so no stage can be added between the
+window read and the decision without removing one elsewhere.
 
 The scheduler also issues a block only when its four source beats are in the
 source FIFO, its CTU's header and 16 vector beats are in, and the decision
@@ -108,28 +114,30 @@ Pipeline
 
 Cycle 0 is the issue of a 4x4 block.
 
-===== ==================================================================
-Cycle Stage
-===== ==================================================================
-0     issue
-1     candidate pick, rounding, clamp (once per 8x8)
-2     window coordinates to bank addresses, sampled by the memories
-3     memory access (218 ps typical, 240 ps with the 10% derate), byte
-      select, row rotation, prediction register
-4     residual and squares
-5, 6  row pass, then column pass for the kept positions; energy sum
-7, 8  multiply by the quantizer scale
-9     dead-zone offset and shift, zero flags
-10    rate lookup and sum
-11    term = energy - lambda x rate
-12-15 margin accumulate-and-compare, one 4x4 block a cycle
-16    decision and carried vector registered, contexts written
-===== ==================================================================
+======= ================================================================
+Cycle   Stage
+======= ================================================================
+0       issue; the predictor has prepared the block's contexts and
+        coarse vector in the two cycles before
+1       candidate pick on the neighbours' skip flags, rounding, clamp
+2       window coordinates to bank addresses, sampled by the memories
+3       memory access (218 ps typical, 240 ps with the 10% derate), byte
+        select, row rotation, prediction register
+4 - 6   residual, squares and energy sum
+7 - 9   row pass, column pass for the kept positions
+10 - 12 quantizer: absolute value and Booth digits of the scale, four
+        compressor levels, final add with the dead-zone offset, shift and
+        saturation
+13      rate lookup and sum
+14 - 16 term = energy - lambda x rate; margin accumulate-and-compare;
+        decision
+======= ================================================================
 
 The margin loop holds only the adder, the comparison and the first-block
-select, and the term is registered ahead of it. The RTL may add stages where
-timing needs them, as long as the 18-cycle bound and the scoreboard delay are
-kept.
+select, and the term is registered ahead of it. Its register is
+``u_decide.margin_q``. ``scripts/margin_loop.tcl`` shows on a placed or routed
+database that each of its 24 flops feeds back to the group through logic
+alone and reports the loop's worst slack at SS (227 ps at placement, run P3).
 
 Memories
 --------
@@ -183,3 +191,56 @@ one for each pipeline stage group, FIFO and configuration bank, with the test
 enable tied to ``scan_en``. The tree is built from the ``clk`` pin, and every
 memory clock pin (25 fF) is a sink that the tree builder balances with the
 registers. Memory clocks must arrive within 30 ps of the registers' mean.
+
+Floorplan
+---------
+
+The outline follows from the measured area at 54% utilization and a 1.3:1
+aspect ratio, long side east-west. At the synthesis of run P3:
+
+================================== ==========================
+Item                               Area (um2)
+================================== ==========================
+eight 256x64 memories              5,618
+two 2048x39 memories               6,774
+standard cells, flops at scan size 9,324
+taps                               177
+core at 54.04%                     40,515
+================================== ==========================
+
+The die is 234.468 x 180.360 um and the core is inset by 2.16 um on every
+side (230.148 x 176.040 um). The context memories stand 166.6 um tall, so the
+core height leaves them 9.4 um. They fit upright as long as cells and taps
+take at least 7,092 um2; they take 9,501 um2. A memory is never rotated by 90
+degrees, which the process does not allow. If a later synthesis fell below
+the threshold, a larger ``KEPT_COEFFS`` would be chosen.
+
+The eight window memories form four pairs in two rows on the west side, 15 um
+from the west core edge. In each pair the left memory is mirrored (MY), so
+both pin edges face a 15 um channel that holds the pair's byte selector and
+fill lanes. The rows are 30 um apart around the keep-out's centre, and the
+row rotation and prediction register sit in that gap. The keep-out (20 x 20
+um, centred 40% from the west and 55% from the south edge of the die) is a
+hard placement blockage with an obstruction on M1 to M4, and the rows under it
+are cut. The context memories stand unmirrored with their pins facing west,
+flush with the south core edge, the second against the east core edge, with a
+15 um channel between them.
+
+Pins sit on M4 at the die edge. On the west edge, from north to south: the
+source stream, the window fill (its 512 data bits around ``fill_valid`` and
+``fill_ready``, beside the window memories), then the descriptor stream,
+``rst_n``, ``scan_en`` and ``scan_in``. Each group takes a stretch of the edge
+in proportion to its pins, about 0.22 um a pin. The decision stream and
+``scan_out`` are on the east edge, and ``clk`` on the south edge.
+
+Power grid
+----------
+
+VDD and VSS run as M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um
+pitch, M7 straps at 10.8 um, and M8 and M9 straps at 21.6 um, which are the
+block's supply pins for the top level. The memories join the grid from their
+M4 pins through M5. Rails stop at the keep-out, because its rows are cut, and
+nothing else on M1 to M4 enters it. The vias between M6 and M7 and between M8
+and M9 are placed at a cut pitch of 78 and 114 nm, which the rule deck needs.
+The static drop has not been analysed yet; the limit is 2% for each rail, to
+be shared with the top level's own drop.

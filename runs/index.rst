@@ -1,0 +1,21 @@
+Runs
+====
+
+One line for each run that decided something. Timing is at the SS corner in
+function mode (``constraints/func.sdc``) with placement parasitics and an
+ideal clock until a clock tree is built. The memories have a typical view
+only, so every slack that involves them is an estimate. Area is the core's
+cells, taps and macros.
+
+===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
+Run   Commit    Stage reached   WNS (ps)  TNS (ps)    Hold (ps) Overflow DRC   Area (um2) Cells   Note
+===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
+P1    54c1315   detailed place  -81       not kept    not run   not run  --    24,312     86,674  first synthesis, ``KEPT_COEFFS`` 8
+P2    6b0f4de   detailed place  -4.2      -16.6       +20.0     not run  --    22,892     71,890  ``KEPT_COEFFS`` 6
+P3    ba125c9   detailed place  +1.9      0           +12.0     not run  --    22,114     60,733  shorter RTL paths, 8 threads
+===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
+
+Cells are synthesized cells for P1 and placed cells (taps left out) for P2
+and P3. P3 is the clean-clone run of ``make ci``; the same netlist placed
+at four threads gave WNS -10.3 ps and TNS -49.9 ps. P1's slack comes from a separate timing run of its placed database,
+because the flow's own report then timed ``scan_en`` as a functional input.

@@ -10,13 +10,13 @@ ASAP7 at 1.0667 GHz (937.5 ps) at SS, with ten SRAM macros, and is hardened
 once and placed four times.
 
 **Status: not signed off.** The design is placed, not yet clock-tree built or
-routed. The figures below come from commit `3b0c5d4` unless a row says
-otherwise.
+routed. The figures below come from commit `ba125c9` (run P3, `make ci` on a
+clean clone) unless a row says otherwise.
 
 ![Placement, flops coloured by unit](doc/figures/placement.png)
 
 *Detailed placement (run P3 in runs/). Flops are coloured by unit, other
-cells grey; the eight window banks sit in two rows on the west side with the
+cells grey, on a black ground; the eight window banks sit in two rows on the west side with the
 keep-out (red) between them, and the two context memories stand on the east
 edge. Drawn by `scripts/layout_picture.py`.*
 
@@ -26,9 +26,10 @@ edge. Drawn by `scripts/layout_picture.py`.*
 |---|---|---|---|---|
 | Function | bit-exact against the reference model | nine bench runs pass | signoff bench | met on RTL |
 | Throughput | at most 384 cycles per CTU | 384 (`row_cycles` 23,093 for 60 CTUs) | bench workload | met |
-| Setup, SS, 937.5 ps | slack >= 0 after routing | -10.3 ps WNS, -50 ps TNS, placed, ideal clock | P3 | open (no tree, no routing) |
+| Setup, SS, 937.5 ps | slack >= 0 after routing | +1.9 ps WNS, 0 TNS, placed, ideal clock | P3 | open (no tree, no routing) |
 | Hold, FF | slack >= 0 | not run | | open |
 | Scan shift, 100 MHz | eight chains | eight chains of 1,533 to 1,534 flops, stitched | P3 | stitched, not simulated |
+| Margin loop | single-cycle loop, slack at SS | 24 flops, +227 ps, placed | P3, `scripts/margin_loop.tcl` | met at placement |
 | Size | about 50,000 placed cells | 58,673 synthesized, 60,733 placed (`KEPT_COEFFS` = 6) | P3 | over the estimate, see below |
 | SLVT share | at most 32% of cells | 12.0% | P3 | met at placement |
 | Outline | 1.3:1, 54% starting utilization | 234.468 x 180.360 um die, 54.04% | P3 | met |
