@@ -626,6 +626,272 @@ def offset_faults(results, case, plan):
     return found
 
 
+# Stray offset loads
+
+STRAY_QPS = (15, 16, 17, 18)
+
+
+def stray_shows(desc, ranges, entry):
+    """Whether a skip offset entry that every offsets beat also loads changes a decision.
+
+    The stray value is the beat's lane for the entry's QP mod 4, as the lane
+    rotation of the engine delivers it. Beats whose four QPs hold the entry
+    write it as usual.
+    """
+    table = [None] * (model.QP_MAX + 1)
+    header = 0
+    for beat in desc:
+        beat_type = model.bits(beat, 127, 124)
+        if beat_type == model.BEAT_OFFSETS:
+            first = model.bits(beat, 101, 96)
+            lanes = [model.signed(model.bits(beat, 24 * t + 23, 24 * t), 24) for t in range(4)]
+            for t in range(4):
+                if first + t <= model.QP_MAX:
+                    table[first + t] = lanes[t]
+            table[entry] = lanes[(entry - first) % 4]
+        elif beat_type == model.BEAT_HEADER:
+            low, high = ranges[header]
+            header += 1
+            copy = table[min(model.bits(beat, 16, 11), model.QP_MAX)]
+            if copy is not None and ((low is not None and copy <= low) or (high is not None and copy > high)):
+                return True
+    return False
+
+
+def stray_row(scene, slot, r, kept):
+    """Row at QPs 15 to 18 whose offsets sit among the margins of its blocks.
+
+    We take each CTU's offset from the median margin of its coded blocks in a
+    first model run, so that its blocks fall on both sides of it. Two later
+    offsets beats, with first QP 8 and first QP 56, carry the lowest and the
+    highest offset in turn. The engine stores none of them in the row's
+    entries, but a stray load would.
+    """
+    qps = list(STRAY_QPS)
+    plan = RowPlan(scene, slot=slot, r=r, first_row=True, qps=qps)
+    trial = Case("stray")
+    trial.configure()
+    trial.add_row(plan)
+    margins = {}
+    for result in model.SkipEngine(kept).run(trial.desc, trial.src, trial.fill):
+        if not result.zero:
+            margins.setdefault(result.ctu.ctu_col, []).append(result.margin)
+    tuned = [sorted(margins[c])[len(margins[c]) // 2] for c in range(len(qps))]
+
+    extremes = [OFFSET_MIN, OFFSET_MAX] * 2
+    plan.before_header = {
+        0: [offsets_beat(qps[0], tuned), offsets_beat(8, extremes)],
+        2: [offsets_beat(56, extremes)],
+    }
+    return plan
+
+
+# Quantizer level sweep
+
+SWEEP_GRAY = 128
+SWEEP_SMALL_LEVELS = range(1, 16)
+SATURATING_LOW_BIT = 4
+
+
+def sweep_residual(position, qp, dead_zone, low, high):
+    """A 4x4 residual whose level at kept position `position` lies in
+    [low, high], or None when no residual reaches it.
+
+    The residual follows the signs of the position's basis pattern. We raise
+    its magnitude one sample at a time, which moves the level by less than
+    one, and search the smallest magnitude that reaches `low`.
+    """
+    k, m = model.SCAN[position]
+    signs = [[1 if model.MATRIX[m][v] * model.MATRIX[k][u] > 0 else -1 for u in range(4)]
+             for v in range(4)]
+
+    def residual(step):
+        base, extra = divmod(step, 16)
+        return [[signs[v][u] * (base + (4 * v + u < extra)) for u in range(4)] for v in range(4)]
+
+    def level(step):
+        coeffs = model.kept_coefficients(model.transform(residual(step)), position + 1)
+        return model.quantize(coeffs, qp, dead_zone)[position]
+
+    last = 16 * 255
+    if level(last) < low:
+        return None
+    lower, upper = 0, last
+    while lower < upper:
+        middle = (lower + upper) // 2
+        if level(middle) >= low:
+            upper = middle
+        else:
+            lower = middle + 1
+
+    # We look on both sides of the step found, because rounding inside the
+    # transform can make the level step back by one.
+    nearby = range(max(0, lower - 32), min(last, lower + 32) + 1)
+    for step in sorted(nearby, key=lambda step: abs(step - lower)):
+        if low <= level(step) <= high:
+            return residual(step)
+    return None
+
+
+def sweep_max_level(position, qp, dead_zone):
+    """The highest level of a kept position, from a full-scale residual along its basis signs."""
+    k, m = model.SCAN[position]
+    e = [[255 if model.MATRIX[m][v] * model.MATRIX[k][u] > 0 else -255 for u in range(4)]
+         for v in range(4)]
+    return model.quantize(model.kept_coefficients(model.transform(e), position + 1), qp, dead_zone)[position]
+
+
+def sweep_targets(kept, qp, dead_zone):
+    """Level ranges to reach at every kept position for one QP.
+
+    These are every level from 1 to 15, and for each saturating bit of the
+    level a range in which that bit is the only one set above bit 3. The
+    range stops short of 15 in the low bits, whose rate entry equals the
+    saturated one.
+    """
+    targets = []
+    for position in range(kept):
+        top = sweep_max_level(position, qp, dead_zone)
+        targets += [(position, level, level) for level in SWEEP_SMALL_LEVELS if level <= top]
+        bit = SATURATING_LOW_BIT
+        while 1 << bit <= top:
+            targets.append((position, 1 << bit, min((1 << bit) + 14, top)))
+            bit += 1
+    return targets
+
+
+def sweep_ctus(kept, dead_zone):
+    """The sweep's CTUs as (qp, targets), one QP for each value of QP/6.
+
+    Each QP has the largest step scale of its QP/6. A QP whose targets
+    outnumber the 4x4 blocks of a CTU takes more than one CTU.
+    """
+    per_ctu = 4 * 64
+    ctus = []
+    for shift in range(model.QP_MAX // 6 + 1):
+        targets = sweep_targets(kept, 6 * shift, dead_zone)
+        ctus += [(6 * shift, targets[start:start + per_ctu]) for start in range(0, len(targets), per_ctu)]
+    return ctus
+
+
+class SweepScene:
+    """A flat gray picture whose 4x4 blocks carry chosen residuals at zero displacement.
+
+    A residual sample e sits on a reference of 0 (source e) when e is not
+    negative, and on a reference of 255 (source 255 + e) when it is.
+    """
+
+    def __init__(self, ctus, dead_zone):
+        self.width = model.CTU_SIZE * len(ctus)
+        self.height = model.CTU_SIZE
+        self.references = {}
+        self.sources = {}
+        places = [(8 * i + 4 * (q % 2), 8 * j + 4 * (q // 2))
+                  for i, j in model.issue_order(1) for q in range(4)]
+        for c, (qp, targets) in enumerate(ctus):
+            for (x, y), (position, low, high) in zip(places, targets):
+                e = sweep_residual(position, qp, dead_zone, low, high)
+                if e is None:
+                    raise SystemExit(f"no residual reaches level {low} at position {position}, QP {qp}")
+                x += model.CTU_SIZE * c
+                self.references[x, y] = [[0 if value >= 0 else 255 for value in row] for row in e]
+                self.sources[x, y] = [[(0 if value >= 0 else 255) + value for value in row] for row in e]
+
+    def source_block(self, x, y):
+        return self.sources.get((x, y), [[SWEEP_GRAY] * 4 for _ in range(4)])
+
+    def coarse(self, x, y):
+        return 0, 0
+
+    def window(self, r):
+        rows = [bytearray([SWEEP_GRAY] * self.width) for _ in range(model.WINDOW_ROWS)]
+        for (x, y), block in self.references.items():
+            for v in range(4):
+                rows[y + v + model.WINDOW_TOP][x:x + 4] = bytes(block[v])
+        return rows
+
+
+def level_fault_word(result, position, fault):
+    """The decision word of a block when a fault changes how the level of
+    one kept position turns into a rate entry.
+
+    fault maps a level to (saturated, selected), as the engine splits it.
+    """
+    table = result.ctu.rate_table
+    rates = []
+    nonzero = False
+    for levels in result.levels:
+        total = 0
+        for index, level in enumerate(levels):
+            saturated, selected = level > 15, level & 15
+            if index == position:
+                saturated, selected = fault(level)
+            total += table[15] if saturated else table[selected]
+            nonzero = nonzero or saturated or selected != 0
+        rates.append(total)
+    margin = sum(model.term(e, r, result.ctu.lam) for e, r in zip(result.energies, rates))
+    zero = not nonzero
+    skip = zero or margin < result.ctu.offset
+    cost = model.cost_class(skip, margin)
+    return model.pack_decision(result.ctu, result.i, result.j, skip, zero, cost, result.vector,
+                               sum(rates) >> 1)
+
+
+def saturation_lost(bit):
+    def fault(level):
+        return (level >> SATURATING_LOW_BIT) & ~(1 << (bit - SATURATING_LOW_BIT)) != 0, level & 15
+    return fault
+
+
+def selected_stuck(bit, value):
+    def fault(level):
+        if level > 15:
+            return True, level & 15
+        return False, (level & ~(1 << bit)) | (value << bit)
+    return fault
+
+
+def level_faults(top):
+    """Faults of one kept position and QP/6 that some level up to `top` can show."""
+    faults = {}
+    reach = range(0, min(top, 15) + 1)
+    for bit in range(4):
+        for value in (0, 1):
+            if any((level >> bit & 1) != value for level in reach):
+                faults[f"selected bit {bit} stuck at {value}"] = selected_stuck(bit, value)
+    bit = SATURATING_LOW_BIT
+    while 1 << bit <= top:
+        faults[f"saturation by level bit {bit} lost"] = saturation_lost(bit)
+        bit += 1
+    return faults
+
+
+def check_sweep(name, results):
+    """Every level fault at every kept position and QP/6 that a level can show
+    changes a decision."""
+    kept = len(results[0].levels[0])
+    dead_zone = {r.ctu.dead_zone for r in results}
+    require(name, len(dead_zone) == 1, "the sweep needs one dead-zone offset")
+    dead_zone = dead_zone.pop()
+    by_shift = {}
+    for r in results:
+        require(name, level_fault_word(r, 0, lambda level: (level > 15, level & 15)) == r.word,
+                "level faults do not reproduce the decision")
+        by_shift.setdefault(r.ctu.qp // 6, []).append(r)
+
+    shown = 0
+    for shift in range(model.QP_MAX // 6 + 1):
+        blocks = by_shift.get(shift, [])
+        require(name, blocks, f"no CTU at QP/6 = {shift}")
+        for position in range(kept):
+            top = max(sweep_max_level(position, r.ctu.qp, dead_zone) for r in blocks)
+            for what, fault in level_faults(top).items():
+                if not any(level_fault_word(r, position, fault) != r.word for r in blocks):
+                    raise SystemExit(f"{name}: {what} at position {position}, QP/6 = {shift}, changes no decision")
+                shown += 1
+    return shown
+
+
 # Cases
 
 def workload_case():
@@ -713,6 +979,7 @@ def config_case(kept):
                      },
                      among_vectors={0: {16: [vector_beat([(-3000, 3000)] * 4, rng)]}})
     case.add_row(second, junk=rng)
+    case.add_row(stray_row(scene, slot=2, r=2, kept=kept), junk=rng)
 
     # Bright, lightly noisy source, so that blocks have nonzero levels up to QP 51
     lit = Profile(noise=((8.0, 1),), brightness=60, wrong=0.0)
@@ -733,7 +1000,12 @@ def check_config(name, results, case):
     require(name, {0, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15} <= types, "an ignored beat type is missing")
     require(name, any(model.bits(beat, 16, 11) > model.QP_MAX for beat in case.desc
                       if model.bits(beat, 127, 124) == model.BEAT_HEADER), "no header QP above 51")
+    ranges = unchanged_offsets(results)
+    for qp in STRAY_QPS:
+        require(name, stray_shows(case.desc, ranges, qp),
+                f"a stray load into the skip offset of QP {qp} changes no decision")
     check_exact(name, results, case, tally)
+    tally.extra += f"\n{name:8s} stray offset loads into QPs {STRAY_QPS[0]} to {STRAY_QPS[-1]} shown on each"
     return tally
 
 
@@ -911,7 +1183,7 @@ def check_bottom(name, results, case):
     return tally
 
 
-def zero_case():
+def zero_case(kept):
     profile = Profile(noise=((0, 3), (1.0, 2), (3.0, 2), (12.0, 2), ("far", 2)))
     scene = Scene(9, 4, profile=profile)
     offsets = skip_offsets()
@@ -923,6 +1195,11 @@ def zero_case():
                          lambdas=[0, 65535, 0, 65535]))
     case.add_row(RowPlan(scene, slot=0, r=1, first_row=False, qps=[22, 37, 0, 51],
                          lambdas=[0, hevc_lambda(37), 65535, hevc_lambda(51)]))
+
+    # Level sweep on its own slot
+    ctus = sweep_ctus(kept, DEAD_ZONE)
+    case.add_row(RowPlan(SweepScene(ctus, DEAD_ZONE), slot=4, r=0, first_row=True,
+                         qps=[qp for qp, _ in ctus]))
     return case
 
 
@@ -935,6 +1212,8 @@ def check_zero(name, results, case):
     require(name, {0, 65535} <= {r.ctu.lam for r in results}, "lambda 0 or 65535 missing")
     require(name, any(level > 15 for r in results for levels in r.levels for level in levels),
             "no level beyond the rate table")
+    shown = check_sweep(name, results)
+    tally.extra = f"\n{name:8s} level faults shown {shown}, all that a level can reach at each kept position and QP/6"
     return tally
 
 
@@ -946,7 +1225,7 @@ def case_list(kept):
         ("slots", slots_case, check_slots),
         ("clamp", clamp_case, check_clamp),
         ("bottom", bottom_case, check_bottom),
-        ("zero", zero_case, check_zero),
+        ("zero", lambda: zero_case(kept), check_zero),
     ]
 
 
