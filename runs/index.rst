@@ -19,3 +19,8 @@ Cells are synthesized cells for P1 and placed cells (taps left out) for P2
 and P3. P3 is the clean-clone run of ``make ci``; the same netlist placed
 at four threads gave WNS -10.3 ps and TNS -49.9 ps. P1's slack comes from a separate timing run of its placed database,
 because the flow's own report then timed ``scan_en`` as a functional input.
+
+The trial route of a context memory rotated by 90 degrees was not run. The
+process allows no rotated memory, so there is no rotated fallback to prove
+(case S6 of the design review); the upright memories fit with 9.4 um of core
+height to spare (run P3).
