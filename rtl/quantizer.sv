@@ -30,10 +30,6 @@ module quantizer #(
   localparam int ROWS = DIGITS + 1;
   localparam int LEVELS = 4;
 
-  localparam logic [14:0] SCALE [8] = '{15'd26214, 15'd23302, 15'd20560, 15'd18396, 15'd16384, 15'd14564, 15'd0, 15'd0};
-
-  typedef int count_t [LEVELS+1];
-
   // Booth digits of a scale, as magnitude one, magnitude two and negative. Bit 15 of every
   // scale is clear, so digit 7 is never negative.
   function automatic logic [3*DIGITS-1:0] booth_digits(input logic [14:0] scale);
@@ -50,16 +46,17 @@ module quantizer #(
     return {negative, two, one};
   endfunction
 
-  function automatic count_t level_counts();
-    count_t count;
-    count[0] = ROWS;
+  // row count before each 3:2 level, 32 bits each
+  function automatic logic [32*(LEVELS+1)-1:0] level_counts();
+    logic [32*(LEVELS+1)-1:0] count;
+    count[31:0] = ROWS;
     for (int l = 0; l < LEVELS; l++) begin
-      count[l+1] = count[l] - count[l] / 3;
+      count[32*(l+1) +: 32] = count[32*l +: 32] - count[32*l +: 32] / 3;
     end
     return count;
   endfunction
 
-  localparam count_t COUNT = level_counts();
+  localparam logic [32*(LEVELS+1)-1:0] COUNT = level_counts();
 
   // magnitudes
   logic [15:0] magnitude [KEPT_COEFFS];
@@ -76,26 +73,32 @@ module quantizer #(
   // A negative digit enters its row inverted over the full width, so the constant row also
   // counts the negative digits, which are the +1 of each inversion. The rows wrap modulo
   // 2^31, which is exact because the total stays below 2^31.
+  logic [0:7][14:0]    scale_table;
   logic [3:0]          div6;
   logic [3*DIGITS-1:0] digits;
   logic [DIGITS-1:0]   digit_negative;
   logic [30:0]         constant_row;
 
+  // The scale table is a net because not every simulator accepts packed array parameters.
+  assign scale_table = {15'd26214, 15'd23302, 15'd20560, 15'd18396, 15'd16384, 15'd14564, 15'd0, 15'd0};
+
   assign div6 = qp_div6[in_slot];
-  assign digits = booth_digits(SCALE[qp_mod6[in_slot]]);
+  assign digits = booth_digits(scale_table[qp_mod6[in_slot]]);
   assign digit_negative = digits[3*DIGITS-1 -: DIGITS];
   assign constant_row = (31'(deadzone[in_slot]) << (5'(div6) + 5'd10)) | 31'($countones(digit_negative));
 
   // stage 1 registers
-  logic              valid_1;
-  logic [TAG_W-1:0]  tag_1;
-  logic              slot_1;
-  logic [15:0]       magnitude_1 [KEPT_COEFFS];
-  logic [DIGITS-1:0] digit_one_1;
-  logic [DIGITS-1:0] digit_two_1;
-  logic [DIGITS-1:0] digit_negative_1;
-  logic [30:0]       constant_row_1;
-  logic              clk_1;
+  // Register arrays are packed with element 0 in the top bits, the order in which
+  // synthesis flattens an unpacked array.
+  logic                         valid_1;
+  logic [TAG_W-1:0]             tag_1;
+  logic                         slot_1;
+  logic [0:KEPT_COEFFS-1][15:0] magnitude_1;
+  logic [DIGITS-1:0]            digit_one_1;
+  logic [DIGITS-1:0]            digit_two_1;
+  logic [DIGITS-1:0]            digit_negative_1;
+  logic [30:0]                  constant_row_1;
+  logic                         clk_1;
 
   clock_gate u_gate_1 (
     .clk     (clk),
@@ -107,7 +110,9 @@ module quantizer #(
   always_ff @(posedge clk_1) begin
     tag_1 <= in_tag;
     slot_1 <= in_slot;
-    magnitude_1 <= magnitude;
+    for (int n = 0; n < KEPT_COEFFS; n++) begin
+      magnitude_1[n] <= magnitude[n];
+    end
     digit_one_1 <= digits[DIGITS-1:0];
     digit_two_1 <= digits[2*DIGITS-1:DIGITS];
     digit_negative_1 <= digit_negative;
@@ -132,14 +137,16 @@ module quantizer #(
         for (int r = 0; r < ROWS; r++) begin
           next[r] = '0;
         end
-        for (int g = 0; g < COUNT[l] / 3; g++) begin
+        for (int g = 0; g < COUNT[32*l +: 32] / 3; g++) begin
           next[2*g] = work[3*g] ^ work[3*g+1] ^ work[3*g+2];
           next[2*g+1] = ((work[3*g] & work[3*g+1]) | (work[3*g] & work[3*g+2]) | (work[3*g+1] & work[3*g+2])) << 1;
         end
-        for (int r = 0; r < COUNT[l] % 3; r++) begin
-          next[2*(COUNT[l]/3) + r] = work[3*(COUNT[l]/3) + r];
+        for (int r = 0; r < COUNT[32*l +: 32] % 3; r++) begin
+          next[2*(COUNT[32*l +: 32]/3) + r] = work[3*(COUNT[32*l +: 32]/3) + r];
         end
-        work = next;
+        for (int r = 0; r < ROWS; r++) begin
+          work[r] = next[r];
+        end
       end
       product_sum[n] = work[0];
       product_carry[n] = work[1];
@@ -147,13 +154,13 @@ module quantizer #(
   end
 
   // stage 2 registers
-  logic             valid_2;
-  logic [TAG_W-1:0] tag_2;
-  logic             slot_2;
-  logic [8:0]       shift_select_2;
-  logic [30:0]      product_sum_2 [KEPT_COEFFS];
-  logic [30:0]      product_carry_2 [KEPT_COEFFS];
-  logic             clk_2;
+  logic                         valid_2;
+  logic [TAG_W-1:0]             tag_2;
+  logic                         slot_2;
+  logic [8:0]                   shift_select_2;
+  logic [0:KEPT_COEFFS-1][30:0] product_sum_2;
+  logic [0:KEPT_COEFFS-1][30:0] product_carry_2;
+  logic                         clk_2;
 
   clock_gate u_gate_2 (
     .clk     (clk),
@@ -166,8 +173,10 @@ module quantizer #(
     tag_2 <= tag_1;
     slot_2 <= slot_1;
     shift_select_2 <= 9'b1 << qp_div6[slot_1];
-    product_sum_2 <= product_sum;
-    product_carry_2 <= product_carry;
+    for (int n = 0; n < KEPT_COEFFS; n++) begin
+      product_sum_2[n] <= product_sum[n];
+      product_carry_2[n] <= product_carry[n];
+    end
   end
 
   // level select, saturation and rate lookup

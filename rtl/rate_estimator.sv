@@ -35,18 +35,17 @@ module rate_estimator #(
 
   localparam int LEVELS = level_count();
 
-  typedef int count_t [LEVELS+1];
-
-  function automatic count_t level_counts();
-    count_t count;
-    count[0] = KEPT_COEFFS;
+  // row count before each 3:2 level, 32 bits each
+  function automatic logic [32*(LEVELS+1)-1:0] level_counts();
+    logic [32*(LEVELS+1)-1:0] count;
+    count[31:0] = KEPT_COEFFS;
     for (int l = 0; l < LEVELS; l++) begin
-      count[l+1] = count[l] - count[l] / 3;
+      count[32*(l+1) +: 32] = count[32*l +: 32] - count[32*l +: 32] / 3;
     end
     return count;
   endfunction
 
-  localparam count_t COUNT = level_counts();
+  localparam logic [32*(LEVELS+1)-1:0] COUNT = level_counts();
 
   // entry sum
   logic [11:0] rate_next;
@@ -61,14 +60,16 @@ module rate_estimator #(
       for (int r = 0; r < KEPT_COEFFS; r++) begin
         next[r] = '0;
       end
-      for (int g = 0; g < COUNT[l] / 3; g++) begin
+      for (int g = 0; g < COUNT[32*l +: 32] / 3; g++) begin
         next[2*g] = work[3*g] ^ work[3*g+1] ^ work[3*g+2];
         next[2*g+1] = ((work[3*g] & work[3*g+1]) | (work[3*g] & work[3*g+2]) | (work[3*g+1] & work[3*g+2])) << 1;
       end
-      for (int r = 0; r < COUNT[l] % 3; r++) begin
-        next[2*(COUNT[l]/3) + r] = work[3*(COUNT[l]/3) + r];
+      for (int r = 0; r < COUNT[32*l +: 32] % 3; r++) begin
+        next[2*(COUNT[32*l +: 32]/3) + r] = work[3*(COUNT[32*l +: 32]/3) + r];
       end
-      work = next;
+      for (int r = 0; r < KEPT_COEFFS; r++) begin
+        work[r] = next[r];
+      end
     end
     rate_next = work[0] + work[1];
   end

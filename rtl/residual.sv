@@ -26,19 +26,18 @@ module residual #(
   localparam int LEVELS = 10;
   localparam int SQUARE_LEVELS = 9;
 
-  typedef int count_t [LEVELS+1];
-
-  function automatic count_t level_counts();
-    count_t count;
-    count[0] = SQUARE_ROWS;
+  // row count before each 3:2 level, 32 bits each
+  function automatic logic [32*(LEVELS+1)-1:0] level_counts();
+    logic [32*(LEVELS+1)-1:0] count;
+    count[31:0] = SQUARE_ROWS;
     for (int l = 0; l < LEVELS; l++) begin
-      count[l+1] = count[l] - count[l] / 3;
+      count[32*(l+1) +: 32] = count[32*l +: 32] - count[32*l +: 32] / 3;
     end
     return count;
   endfunction
 
-  localparam count_t COUNT = level_counts();
-  localparam int SUM_ROWS = COUNT[SQUARE_LEVELS];
+  localparam logic [32*(LEVELS+1)-1:0] COUNT = level_counts();
+  localparam int SUM_ROWS = COUNT[32*SQUARE_LEVELS +: 32];
 
   // difference and magnitude
   logic [143:0] difference;
@@ -78,7 +77,7 @@ module residual #(
   // folded square rows
   // Row i of a square holds a_i at bit 2i and a_i a_j at bit i+j+1 (j > i), so it
   // spans bits 2i to i+8 and rows 5, 6 and 7 fit beside rows 0, 1 and 2.
-  localparam int PACKED_ROW [8] = '{0, 1, 2, 3, 4, 0, 1, 2};
+  localparam logic [0:8*3-1] PACKED_ROW = {3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd0, 3'd1, 3'd2};
 
   logic [19:0] square_rows [SQUARE_ROWS];
 
@@ -91,9 +90,9 @@ module residual #(
         packed_rows[r] = '0;
       end
       for (int i = 0; i < 8; i++) begin
-        packed_rows[PACKED_ROW[i]][2*i] = value[i];
+        packed_rows[PACKED_ROW[3*i +: 3]][2*i] = value[i];
         for (int j = i + 1; j < 8; j++) begin
-          packed_rows[PACKED_ROW[i]][i+j+1] = value[i] & value[j];
+          packed_rows[PACKED_ROW[3*i +: 3]][i+j+1] = value[i] & value[j];
         end
       end
       for (int r = 0; r < 5; r++) begin
@@ -107,20 +106,24 @@ module residual #(
 
   always_comb begin
     logic [19:0] work [SQUARE_ROWS];
-    work = square_rows;
+    for (int r = 0; r < SQUARE_ROWS; r++) begin
+      work[r] = square_rows[r];
+    end
     for (int l = 0; l < SQUARE_LEVELS; l++) begin
       logic [19:0] next [SQUARE_ROWS];
       for (int r = 0; r < SQUARE_ROWS; r++) begin
         next[r] = '0;
       end
-      for (int g = 0; g < COUNT[l] / 3; g++) begin
+      for (int g = 0; g < COUNT[32*l +: 32] / 3; g++) begin
         next[2*g] = work[3*g] ^ work[3*g+1] ^ work[3*g+2];
         next[2*g+1] = ((work[3*g] & work[3*g+1]) | (work[3*g] & work[3*g+2]) | (work[3*g+1] & work[3*g+2])) << 1;
       end
-      for (int r = 0; r < COUNT[l] % 3; r++) begin
-        next[2*(COUNT[l]/3) + r] = work[3*(COUNT[l]/3) + r];
+      for (int r = 0; r < COUNT[32*l +: 32] % 3; r++) begin
+        next[2*(COUNT[32*l +: 32]/3) + r] = work[3*(COUNT[32*l +: 32]/3) + r];
       end
-      work = next;
+      for (int r = 0; r < SQUARE_ROWS; r++) begin
+        work[r] = next[r];
+      end
     end
     for (int r = 0; r < SUM_ROWS; r++) begin
       sum_rows[r] = work[r];
@@ -128,11 +131,13 @@ module residual #(
   end
 
   // stage 2 registers
-  logic             valid_2;
-  logic [TAG_W-1:0] tag_2;
-  logic [143:0]     difference_2;
-  logic [19:0]      sum_rows_2 [SUM_ROWS];
-  logic             clk_2;
+  // Register arrays are packed with element 0 in the top bits, the order in which
+  // synthesis flattens an unpacked array.
+  logic                      valid_2;
+  logic [TAG_W-1:0]          tag_2;
+  logic [143:0]              difference_2;
+  logic [0:SUM_ROWS-1][19:0] sum_rows_2;
+  logic                      clk_2;
 
   clock_gate u_gate_2 (
     .clk     (clk),
@@ -144,7 +149,9 @@ module residual #(
   always_ff @(posedge clk_2) begin
     tag_2 <= tag_1;
     difference_2 <= difference_1;
-    sum_rows_2 <= sum_rows;
+    for (int r = 0; r < SUM_ROWS; r++) begin
+      sum_rows_2[r] <= sum_rows[r];
+    end
   end
 
   // energy sum
@@ -152,20 +159,24 @@ module residual #(
 
   always_comb begin
     logic [19:0] work [SUM_ROWS];
-    work = sum_rows_2;
+    for (int r = 0; r < SUM_ROWS; r++) begin
+      work[r] = sum_rows_2[r];
+    end
     for (int l = SQUARE_LEVELS; l < LEVELS; l++) begin
       logic [19:0] next [SUM_ROWS];
       for (int r = 0; r < SUM_ROWS; r++) begin
         next[r] = '0;
       end
-      for (int g = 0; g < COUNT[l] / 3; g++) begin
+      for (int g = 0; g < COUNT[32*l +: 32] / 3; g++) begin
         next[2*g] = work[3*g] ^ work[3*g+1] ^ work[3*g+2];
         next[2*g+1] = ((work[3*g] & work[3*g+1]) | (work[3*g] & work[3*g+2]) | (work[3*g+1] & work[3*g+2])) << 1;
       end
-      for (int r = 0; r < COUNT[l] % 3; r++) begin
-        next[2*(COUNT[l]/3) + r] = work[3*(COUNT[l]/3) + r];
+      for (int r = 0; r < COUNT[32*l +: 32] % 3; r++) begin
+        next[2*(COUNT[32*l +: 32]/3) + r] = work[3*(COUNT[32*l +: 32]/3) + r];
       end
-      work = next;
+      for (int r = 0; r < SUM_ROWS; r++) begin
+        work[r] = next[r];
+      end
     end
     energy_next = work[0] + work[1];
   end

@@ -30,11 +30,14 @@ module transform #(
   localparam int MAX_ROWS = 25;
 
   // rows, final shift and kept width of each scan position
-  localparam int ROW_COUNT [12] = '{4, 13, 9, 5, 25, 4, 13, 9, 13, 9, 25, 5};
-  localparam int SHIFT [12] = '{0, 3, 3, 0, 9, 0, 3, 3, 3, 3, 9, 0};
+  localparam logic [0:12*8-1] ROW_COUNT = {8'd4, 8'd13, 8'd9, 8'd5, 8'd25, 8'd4, 8'd13, 8'd9, 8'd13, 8'd9, 8'd25, 8'd5};
+  localparam logic [0:12*8-1] SHIFT = {8'd0, 8'd3, 8'd3, 8'd0, 8'd9, 8'd0, 8'd3, 8'd3, 8'd3, 8'd3, 8'd9, 8'd0};
 
+  // Row arrays are packed with row 0 in the top bits, the order in which synthesis
+  // flattens an unpacked array.
   typedef logic [W-1:0] row_t;
-  typedef row_t rows_t [MAX_ROWS];
+  typedef logic [0:3][W-1:0] quad_t;
+  typedef logic [0:MAX_ROWS-1][W-1:0] rows_t;
 
   // 3:2 compressor
   function automatic logic [2*W-1:0] csa(input row_t a, input row_t b, input row_t c);
@@ -44,8 +47,6 @@ module transform #(
   endfunction
 
   // 3:2 levels needed to bring rows down to two, and the row count before each
-  typedef int count_t [8];
-
   function automatic int level_count(input int rows);
     int remaining;
     int levels;
@@ -58,11 +59,11 @@ module transform #(
     return levels;
   endfunction
 
-  function automatic count_t level_counts(input int rows);
-    count_t count;
-    count[0] = rows;
+  function automatic logic [32*8-1:0] level_counts(input int rows);
+    logic [32*8-1:0] count;
+    count[31:0] = rows;
     for (int l = 0; l < 7; l++) begin
-      count[l+1] = count[l] - count[l] / 3;
+      count[32*(l+1) +: 32] = count[32*l +: 32] - count[32*l +: 32] / 3;
     end
     return count;
   endfunction
@@ -135,15 +136,15 @@ module transform #(
   end
 
   // stage 1 registers
-  logic               valid_1;
-  logic [TAG_W-1:0]   tag_1;
-  logic signed [10:0] even_sum_1 [4];
-  logic signed [10:0] even_difference_1 [4];
-  row_t               odd_1_sum_1 [4];
-  row_t               odd_1_carry_1 [4];
-  row_t               odd_3_sum_1 [4];
-  row_t               odd_3_carry_1 [4];
-  logic               clk_1;
+  logic              valid_1;
+  logic [TAG_W-1:0]  tag_1;
+  logic [0:3][10:0]  even_sum_1;
+  logic [0:3][10:0]  even_difference_1;
+  logic [0:3][W-1:0] odd_1_sum_1;
+  logic [0:3][W-1:0] odd_1_carry_1;
+  logic [0:3][W-1:0] odd_3_sum_1;
+  logic [0:3][W-1:0] odd_3_carry_1;
+  logic              clk_1;
 
   clock_gate u_gate_1 (
     .clk     (clk),
@@ -154,20 +155,24 @@ module transform #(
 
   always_ff @(posedge clk_1) begin
     tag_1 <= in_tag;
-    even_sum_1 <= even_sum;
-    even_difference_1 <= even_difference;
-    odd_1_sum_1 <= odd_1_sum;
-    odd_1_carry_1 <= odd_1_carry;
+    for (int v = 0; v < 4; v++) begin
+      even_sum_1[v] <= even_sum[v];
+      even_difference_1[v] <= even_difference[v];
+      odd_1_sum_1[v] <= odd_1_sum[v];
+      odd_1_carry_1[v] <= odd_1_carry[v];
+    end
   end
 
   if (NEED_K3) begin : g_row_k3
     always_ff @(posedge clk_1) begin
-      odd_3_sum_1 <= odd_3_sum;
-      odd_3_carry_1 <= odd_3_carry;
+      for (int v = 0; v < 4; v++) begin
+        odd_3_sum_1[v] <= odd_3_sum[v];
+        odd_3_carry_1[v] <= odd_3_carry[v];
+      end
     end
   end else begin : g_no_row_k3
-    assign odd_3_sum_1 = '{default: '0};
-    assign odd_3_carry_1 = '{default: '0};
+    assign odd_3_sum_1 = '0;
+    assign odd_3_carry_1 = '0;
   end
 
   // column rows of each kept position, compressed to two
@@ -188,17 +193,17 @@ module transform #(
   end
 
   // stage 1 values widened to the column sum width
-  row_t x [4];
-  row_t y [4];
-  row_t s1 [4];
-  row_t c1 [4];
-  row_t s3 [4];
-  row_t c3 [4];
+  quad_t x;
+  quad_t y;
+  quad_t s1;
+  quad_t c1;
+  quad_t s3;
+  quad_t c3;
 
   always_comb begin
     for (int v = 0; v < 4; v++) begin
-      x[v] = W'(even_sum_1[v]);
-      y[v] = W'(even_difference_1[v]);
+      x[v] = W'($signed(even_sum_1[v]));
+      y[v] = W'($signed(even_difference_1[v]));
       s1[v] = odd_1_sum_1[v];
       c1[v] = odd_1_carry_1[v];
       s3[v] = odd_3_sum_1[v];
@@ -207,9 +212,9 @@ module transform #(
   end
 
   // 8 (a0 + a1 + a2 + a3)
-  function automatic rows_t even_rows(input row_t a [4]);
+  function automatic rows_t even_rows(input quad_t a);
     rows_t rows;
-    rows = '{default: '0};
+    rows = '0;
     for (int v = 0; v < 4; v++) begin
       rows[v] = a[v] << 3;
     end
@@ -217,9 +222,9 @@ module transform #(
   endfunction
 
   // 8 (a0 - a1 - a2 + a3), where -8a is ~(8a) + 1
-  function automatic rows_t alternate_rows(input row_t a [4]);
+  function automatic rows_t alternate_rows(input quad_t a);
     rows_t rows;
-    rows = '{default: '0};
+    rows = '0;
     rows[0] = a[0] << 3;
     rows[1] = a[3] << 3;
     rows[2] = ~(a[1] << 3);
@@ -229,9 +234,9 @@ module transform #(
   endfunction
 
   // 83 (a0 - a3) + 36 (a1 - a2) + 4
-  function automatic rows_t forward_rows(input row_t a [4]);
+  function automatic rows_t forward_rows(input quad_t a);
     rows_t rows;
-    rows = '{default: '0};
+    rows = '0;
     {rows[3], rows[2], rows[1], rows[0]} = times_83(a[0], 1'b0);
     {rows[7], rows[6], rows[5], rows[4]} = times_83(a[3], 1'b1);
     {rows[9], rows[8]} = times_36(a[1], 1'b0);
@@ -241,9 +246,9 @@ module transform #(
   endfunction
 
   // 2T0 + 2T1 + 2T2 + 2T3 + 4
-  function automatic rows_t twice_t_rows(input row_t sum [4], input row_t carry [4]);
+  function automatic rows_t twice_t_rows(input quad_t sum, input quad_t carry);
     rows_t rows;
-    rows = '{default: '0};
+    rows = '0;
     for (int v = 0; v < 4; v++) begin
       rows[2*v] = sum[v];
       rows[2*v+1] = carry[v];
@@ -253,11 +258,11 @@ module transform #(
   endfunction
 
   for (genvar n = 0; n < KEPT_COEFFS; n++) begin : g_column
-    localparam int ROWS = ROW_COUNT[n];
-    localparam int WIDTH = SHIFT[n] + 16;
+    localparam int ROWS = int'(ROW_COUNT[8*n +: 8]);
+    localparam int WIDTH = int'(SHIFT[8*n +: 8]) + 16;
 
     localparam int LEVELS = level_count(ROWS);
-    localparam count_t COUNT = level_counts(ROWS);
+    localparam logic [32*8-1:0] COUNT = level_counts(ROWS);
 
     rows_t            column_rows;
     logic [WIDTH-1:0] column_sum;
@@ -279,7 +284,7 @@ module transform #(
       // 83 (2T0 - 2T3) + 36 (2T1 - 2T2) + 256
       4: begin : g_forward_t1
         always_comb begin
-          column_rows = '{default: '0};
+          column_rows = '0;
           {column_rows[3], column_rows[2], column_rows[1], column_rows[0]} = times_83(s1[0], 1'b0);
           {column_rows[7], column_rows[6], column_rows[5], column_rows[4]} = times_83(c1[0], 1'b0);
           {column_rows[11], column_rows[10], column_rows[9], column_rows[8]} = times_83(s1[3], 1'b1);
@@ -297,7 +302,7 @@ module transform #(
       // 36 (x0 - x3) - 83 (x1 - x2) + 4
       6: begin : g_backward_x
         always_comb begin
-          column_rows = '{default: '0};
+          column_rows = '0;
           {column_rows[1], column_rows[0]} = times_36(x[0], 1'b0);
           {column_rows[3], column_rows[2]} = times_36(x[3], 1'b1);
           {column_rows[7], column_rows[6], column_rows[5], column_rows[4]} = times_83(x[1], 1'b1);
@@ -308,7 +313,7 @@ module transform #(
       // 2T0 - 2T1 - 2T2 + 2T3 + 4
       7: begin : g_alternate_t1
         always_comb begin
-          column_rows = '{default: '0};
+          column_rows = '0;
           column_rows[0] = s1[0];
           column_rows[1] = c1[0];
           column_rows[2] = s1[3];
@@ -329,7 +334,7 @@ module transform #(
       // 36 (2T0 - 2T3) - 83 (2T1 - 2T2) + 256
       10: begin : g_backward_t1
         always_comb begin
-          column_rows = '{default: '0};
+          column_rows = '0;
           {column_rows[1], column_rows[0]} = times_36(s1[0], 1'b0);
           {column_rows[3], column_rows[2]} = times_36(c1[0], 1'b0);
           {column_rows[5], column_rows[4]} = times_36(s1[3], 1'b1);
@@ -352,12 +357,12 @@ module transform #(
       rows_t next;
       rows = column_rows;
       for (int l = 0; l < LEVELS; l++) begin
-        next = '{default: '0};
-        for (int g = 0; g < COUNT[l] / 3; g++) begin
+        next = '0;
+        for (int g = 0; g < COUNT[32*l +: 32] / 3; g++) begin
           {next[2*g+1], next[2*g]} = csa(rows[3*g], rows[3*g+1], rows[3*g+2]);
         end
-        for (int r = 0; r < COUNT[l] % 3; r++) begin
-          next[2*(COUNT[l]/3) + r] = rows[3*(COUNT[l]/3) + r];
+        for (int r = 0; r < COUNT[32*l +: 32] % 3; r++) begin
+          next[2*(COUNT[32*l +: 32]/3) + r] = rows[3*(COUNT[32*l +: 32]/3) + r];
         end
         rows = next;
       end
