@@ -124,7 +124,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_function
 
 cases:
 	python3 model/gen_cases.py
@@ -133,3 +133,44 @@ ci: bench-mutants place early check
 
 clean:
 	rm -rf $(BUILD)
+
+# Clock tree, routing and the final layout
+# These stages time both corners, so they read their own library list.
+ROUTE_TCL = flow/corners.tcl flow/reports.tcl constraints/func.sdc
+
+$(BUILD)/stamps/clock_tree: $(BUILD)/3_3_place.odb flow/clock_tree.tcl $(ROUTE_TCL) FORCE
+	$(call write_stamp,$(DONT_USE_CELLS))
+
+$(BUILD)/4_1_clock_tree.odb: $(BUILD)/stamps/clock_tree
+	$(call run_stage,4_1_clock_tree,clock_tree)
+	@grep -E "^(Clock clk|Memory clock|Design area|worst slack|tns)" $(BUILD)/logs/4_1_clock_tree.log
+
+$(BUILD)/stamps/global_route: $(BUILD)/4_1_clock_tree.odb flow/global_route.tcl $(ROUTE_TCL) FORCE
+	$(call write_stamp,$(DONT_USE_CELLS))
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/stamps/global_route
+	$(call run_stage,5_1_global_route,global_route)
+	@grep -E "^(Clock clk|Memory clock|Design area|worst slack|tns|Total )" $(BUILD)/logs/5_1_global_route.log
+
+$(BUILD)/stamps/detail_route: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl FORCE
+	$(call write_stamp)
+
+$(BUILD)/5_2_detail_route.odb: $(BUILD)/stamps/detail_route
+	$(call run_stage,5_2_detail_route,detail_route)
+	@grep -E "Number of violations" $(BUILD)/logs/5_2_detail_route.log | tail -1
+	@grep -E "^(Antenna|Design area)" $(BUILD)/logs/5_2_detail_route.log
+
+$(BUILD)/stamps/finish: $(BUILD)/5_2_detail_route.odb flow/finish.tcl FORCE
+	$(call write_stamp)
+
+$(BUILD)/final.odb: $(BUILD)/stamps/finish
+	$(call run_stage,6_final,finish)
+	@grep -E "^(Cells|Design area|GDS)" $(BUILD)/logs/6_final.log
+
+$(BUILD)/final.gds $(BUILD)/final.v: $(BUILD)/final.odb
+
+.PHONY: clock_tree global_route route final
+clock_tree: $(BUILD)/4_1_clock_tree.odb
+global_route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_2_detail_route.odb
+final: $(BUILD)/final.odb

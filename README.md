@@ -70,7 +70,7 @@ and Python 3.11. Nothing is installed from a registry.
 
     make ci
 
-This runs `signoff run signoff/skip_engine.toml --only lock,design,bench,mutants`,
+This runs `signoff run signoff/skip_engine.toml --only lock,design,bench,mutants,coverage`,
 the flow through detailed placement at eight threads, `signoff run --early` on
 the placed database, and `scripts/check_floorplan.py`, which holds the placed
 design to the floorplan and scan targets. `tb/run_bench.sh` runs the bench
