@@ -76,14 +76,14 @@ First review
      - medium
      - Memory clock pins are sinks that the tree builder balances, within
        30 ps of the registers' mean.
-     - clock tree stage report (memory clock arrival and slew at TT)
+     - clock tree stage report (memory clock arrival and slew at TT), run C1
    * - R9
      - The standing context memories fit the core height only while cells
        and taps take at least 7,092 um2.
      - medium
      - The first synthesis decides ``KEPT_COEFFS`` within 6 to 12 so that
        they fit; there is no rotated fallback (see S6).
-     - floorplan stage report of the core height margin
+     - floorplan stage report of the core height margin (9.4 um, run P3)
 
 Second reading
 --------------

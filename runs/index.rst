@@ -13,10 +13,12 @@ Run   Commit    Stage reached   WNS (ps)  TNS (ps)    Hold (ps) Overflow DRC   A
 P1    54c1315   detailed place  -81       not kept    not run   not run  --    24,312     86,674  first synthesis, ``KEPT_COEFFS`` 8
 P2    6b0f4de   detailed place  -4.2      -16.6       +20.0     not run  --    22,892     71,890  ``KEPT_COEFFS`` 6
 P3    ba125c9   detailed place  +1.9      0           +12.0     not run  --    22,114     60,733  shorter RTL paths, 8 threads
+C1    ba125c9   global route    +3.1      0           +5.0 (FF) 0        --    23,666     71,783  P3 database, tree, repair SS and FF
 ===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
 
 Cells are synthesized cells for P1 and placed cells (taps left out) for P2
-and P3. P3 is the clean-clone run of ``make ci``; the same netlist placed
+and later runs. C1 times setup at SS and hold at FF with the clock propagated
+and global-route parasitics. P3 is the clean-clone run of ``make ci``; the same netlist placed
 at four threads gave WNS -10.3 ps and TNS -49.9 ps. P1's slack comes from a separate timing run of its placed database,
 because the flow's own report then timed ``scan_en`` as a functional input.
 

@@ -1,0 +1,175 @@
+# Clock tree and timing repair at both corners
+source flow/corners.tcl
+source flow/reports.tcl
+read_db $build/3_3_place.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*]
+
+# Tree
+# The platform estimates clock wires at 51 ohm/um, and the tree runs mostly on M5 with 19.
+# The memory clock pins stay on the net, so the builder puts them on its macro tree and
+# delays that tree to the registers' latency.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+report_cts
+
+# The builder's own wire repair stops at 151 um, which left leaves with 80 ps of slew at
+# the typical corner. Wires of 40 um at most keep them near 40 ps.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 40
+
+# Constraints again
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source constraints/func.sdc
+estimate_parasitics -placement
+report_clock_arrivals clk
+
+# Clock groups
+# The builder puts the memories and the clock gates on its macro tree and balances them
+# with delay buffers of about 20 ps. That left some memories 50 to 60 ps, and the
+# registers behind some gates over 60 ps, off the registers' mean. Each memory clock pin,
+# each gate's clock pin and the root of the ungated registers' tree is a group here. An
+# early group gets buffers in front of its pin, and a late one loses a delay buffer that
+# drives it alone.
+proc clock_group {iterm} {
+  global group_of_net
+  set net [$iterm getNet]
+  set key [$net getName]
+  if {[info exists group_of_net($key)]} {
+    return $group_of_net($key)
+  }
+  set group ""
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} continue
+    set driver [$other getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master] || [string match clkbuf_regs_* [$driver getName]]} {
+      set group [$driver getName]
+    } elseif {[string match BUF* $master]} {
+      set group [clock_group [$driver findITerm A]]
+    }
+  }
+  set group_of_net($key) $group
+  return $group
+}
+
+proc bypass_delay_buffer {iterm} {
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set upstream [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upstream
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  return 1
+}
+
+set gate_pins {}
+foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  dict set gate_pins [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+}
+foreach cell [get_cells clkbuf_regs_*] {
+  dict set gate_pins [get_full_name $cell] [get_pins -of_objects $cell -filter "lib_pin_name == A"]
+}
+set memory_pins {}
+foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == clk"]
+  dict set memory_pins [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+}
+set group_pins [dict merge $gate_pins $memory_pins]
+
+set limit 15
+set step 20.0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means slow]
+  array unset group_of_net
+  set arrivals {}
+  dict for {pin corners} $pins {
+    set group [clock_group [sta::sta_to_db_pin $pin]]
+    if {$group ne ""} {
+      dict lappend arrivals $group [dict get $corners slow]
+    }
+  }
+  dict for {group pin} $memory_pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict set arrivals $group [dict get $times $name slow]
+  }
+
+  set moved 0
+  dict for {group times} $arrivals {
+    set offset [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e12}]
+    set pin [dict get $group_pins $group]
+    if {$offset < -$limit} {
+      set count [expr {max(1, round(-$offset / $step))}]
+      puts [format "Clock group %s at %+.1f ps: %d buffers" $group $offset $count]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] -buffer_name clock_delay
+      }
+      incr moved
+    } elseif {$offset > $limit && [bypass_delay_buffer [sta::sta_to_db_pin $pin]]} {
+      puts [format "Clock group %s at %+.1f ps: one delay buffer out" $group $offset]
+      incr moved
+    }
+  }
+  if {!$moved} break
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_arrivals clk
+
+# Setup, then hold
+# Hold is repaired with scan_en free, so that the shift paths into SI are covered too.
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 8
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalization moves the new buffers, and a first hold pass stops short on some scan
+# paths, so both repairs get one more round.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 8
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+global_connect
+
+# Checks
+if {[check_placement -verbose] > 0} {
+  utl::error FLW 40 "Placement is not legal after the clock tree."
+}
+
+# Timing at both corners, with the propagated clock
+file mkdir $build/reports
+estimate_parasitics -placement
+report_design_area
+report_clock_arrivals clk
+report_clock_skew
+report_stage_timing 4_1_clock_tree
+unset_case_analysis [get_ports scan_en]
+puts "Hold with scan_en free"
+report_worst_slack -min
+set_case_analysis 0 [get_ports scan_en]
+
+write_db $build/4_1_clock_tree.odb

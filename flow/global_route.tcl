@@ -1,0 +1,70 @@
+# Global routing and repair on its parasitics
+source flow/corners.tcl
+source flow/reports.tcl
+read_db $build/4_1_clock_tree.odb
+set ::clock_tree_built 1
+source constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*]
+
+# Routing
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+file mkdir $build/reports
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_clock_arrivals clk
+puts "Before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair
+# Long routes on M2 and M3 break the slew limit where placement saw none, so the design
+# is repaired first. Each repair is followed by legalization and a reroute of the nets
+# that moved, and the reroutes make new long routes, hence the second round.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+
+# As after the tree, hold is repaired with scan_en free for the shift paths.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 3 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 3 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
+global_connect
+
+# Checks
+if {[check_placement -verbose] > 0} {
+  utl::error FLW 50 "Placement is not legal after global routing."
+}
+
+# Timing at both corners on global-route parasitics
+estimate_parasitics -global_routing
+report_design_area
+report_clock_arrivals clk
+report_clock_skew
+report_stage_timing 5_1_global_route
+unset_case_analysis [get_ports scan_en]
+puts "Hold with scan_en free"
+report_worst_slack -min
+set_case_analysis 0 [get_ports scan_en]
+
+write_guides $build/5_1_route.guide
+write_db $build/5_1_global_route.odb

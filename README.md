@@ -9,9 +9,14 @@ accumulates energy minus lambda times rate into the 8x8 margin. It is flat on
 ASAP7 at 1.0667 GHz (937.5 ps) at SS, with ten SRAM macros, and is hardened
 once and placed four times.
 
-**Status: not signed off.** The design is placed, not yet clock-tree built or
-routed. The figures below come from commit `ba125c9` (run P3, `make ci` on a
-clean clone) unless a row says otherwise.
+**Status: not signed off.** The design is placed, its clock tree is built
+and it is globally routed (run C1); detailed routing, the GDS and the
+`signoff` run are still to come. The placement figures below come from commit
+`ba125c9` (run P3, `make ci` on a clean clone), the clock and global-route
+figures from run C1 on that database. Later commits made the datapath RTL
+readable by Icarus without changing its logic (Yosys proves each changed
+module equal) and add the clock-tree and routing stages; synthesis of the
+current RTL gives 58,501 cells.
 
 ![Placement, flops coloured by unit](doc/figures/placement.png)
 
@@ -26,9 +31,11 @@ edge. Drawn by `scripts/layout_picture.py`.*
 |---|---|---|---|---|
 | Function | bit-exact against the reference model | nine bench runs pass | signoff bench | met on RTL |
 | Throughput | at most 384 cycles per CTU | 384 (`row_cycles` 23,093 for 60 CTUs) | bench workload | met |
-| Setup, SS, 937.5 ps | slack >= 0 after routing | +1.9 ps WNS, 0 TNS, placed, ideal clock | P3 | open (no tree, no routing) |
-| Hold, FF | slack >= 0 | not run | | open |
-| Scan shift, 100 MHz | eight chains | eight chains of 1,533 to 1,534 flops, stitched | P3 | stitched, not simulated |
+| Setup, SS, 937.5 ps | slack >= 0 after routing | +3.1 ps WNS, 0 TNS at global route, propagated clock | C1 | open (not detail-routed) |
+| Hold, FF | slack >= 0, both modes | +5.0 ps at global route, repaired with `scan_en` free | C1 | open (shift mode alone not timed) |
+| Clock | memory clocks within 30 ps of the registers' mean, slew at TT within 60 ps | -32.9 to +10.6 ps, 55.2 ps; `rst_q` +46.8 ps off the mean | C1 | open (bank 1 and `rst_q` over) |
+| Scan shift, 100 MHz | eight chains | eight chains of 1,533 to 1,534 flops, flushed | P3, `scripts/scan_flush.sh` | met at placement |
+| No unknown control output after reset | four-state run | passes | `scripts/xcheck.sh` (Icarus) | met on RTL |
 | Margin loop | single-cycle loop, slack at SS | 24 flops, +227 ps, placed | P3, `scripts/margin_loop.tcl` | met at placement |
 | Size | about 50,000 placed cells | 58,673 synthesized, 60,733 placed (`KEPT_COEFFS` = 6) | P3 | over the estimate, see below |
 | SLVT share | at most 32% of cells | 12.0% | P3 | met at placement |
@@ -53,10 +60,10 @@ come.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated bench cases (see its README) |
 | `constraints/` | `func.sdc` and `shift.sdc`, in ps and fF |
-| `flow/` | synthesis settings and the Tcl stages from floorplan to detailed placement |
-| `scripts/` | floorplan and scan check, layout picture |
+| `flow/` | synthesis settings and the Tcl stages from floorplan to the final layout |
+| `scripts/` | floorplan and scan check, margin loop, scan flush, four-state reset check, layout picture |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | plan, interface, design review |
+| `doc/` | plan, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
@@ -77,3 +84,13 @@ design to the floorplan and scan targets. `tb/run_bench.sh` runs the bench
 alone in about two seconds. `make place` rebuilds the placed database from
 committed files; every stage is redone only when the content of its inputs
 changes.
+
+## Closed and open
+
+Closed: the function on RTL (nine bench runs, coverage, mutants with no
+survivor in the last draw), throughput, the floorplan and scan targets at
+placement, the SLVT share, the margin loop, the four-state reset check and
+the scan flush. Open: detailed routing, the GDS, the whole `signoff` run in
+both modes and at every corner, hold in shift mode on its own, the two clock
+figures over 30 ps, static IR drop, DRC and LVS, the hand-off views, and RTL
+freeze. `make route` and `make final` carry the flow on from `make place`.
