@@ -15,8 +15,10 @@ and it is globally routed (run C1); detailed routing, the GDS and the
 `ba125c9` (run P3, `make ci` on a clean clone), the clock and global-route
 figures from run C1 on that database. Later commits made the datapath RTL
 readable by Icarus without changing its logic (Yosys proves each changed
-module equal) and add the clock-tree and routing stages; synthesis of the
-current RTL gives 58,501 cells.
+module equal) and add the clock-tree and routing stages. On the current RTL,
+`make ci` on a clean clone (run P4, commit `e9a469f`) gives 58,501
+synthesized and 60,524 placed cells, 12.4% SLVT, and WNS +5.2 ps, TNS 0 and
+hold +12.0 ps at placement.
 
 ![Placement, flops coloured by unit](doc/figures/placement.png)
 
