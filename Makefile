@@ -136,16 +136,23 @@ clean:
 
 # Clock tree, routing and the final layout
 # These stages time both corners, so they read their own library list.
-ROUTE_TCL = flow/corners.tcl flow/reports.tcl constraints/func.sdc
+ROUTE_TCL = flow/corners.tcl flow/reports.tcl flow/clock_balance.tcl constraints/func.sdc
 
-$(BUILD)/stamps/clock_tree: $(BUILD)/3_3_place.odb flow/clock_tree.tcl $(ROUTE_TCL) FORCE
+$(BUILD)/stamps/clock_tree: $(BUILD)/3_3_place.odb flow/clock_tree.tcl flow/scan_restitch.tcl $(ROUTE_TCL) FORCE
 	$(call write_stamp,$(DONT_USE_CELLS))
 
 $(BUILD)/4_1_clock_tree.odb: $(BUILD)/stamps/clock_tree
 	$(call run_stage,4_1_clock_tree,clock_tree)
-	@grep -E "^(Clock clk|Memory clock|Design area|worst slack|tns)" $(BUILD)/logs/4_1_clock_tree.log
+	@grep -E "^(Clock clk|Memory clock|Port registers|Leaf changes|Design area)" $(BUILD)/logs/4_1_clock_tree.log
 
-$(BUILD)/stamps/global_route: $(BUILD)/4_1_clock_tree.odb flow/global_route.tcl $(ROUTE_TCL) FORCE
+$(BUILD)/stamps/clock_repair: $(BUILD)/4_1_clock_tree.odb flow/clock_repair.tcl $(ROUTE_TCL) FORCE
+	$(call write_stamp,$(DONT_USE_CELLS))
+
+$(BUILD)/4_2_clock_repair.odb: $(BUILD)/stamps/clock_repair
+	$(call run_stage,4_2_clock_repair,clock_repair)
+	@grep -E "^(Clock clk|Port registers|Design area|worst slack|tns)" $(BUILD)/logs/4_2_clock_repair.log
+
+$(BUILD)/stamps/global_route: $(BUILD)/4_2_clock_repair.odb flow/global_route.tcl $(ROUTE_TCL) FORCE
 	$(call write_stamp,$(DONT_USE_CELLS))
 
 $(BUILD)/5_1_global_route.odb: $(BUILD)/stamps/global_route
@@ -160,7 +167,19 @@ $(BUILD)/5_2_detail_route.odb: $(BUILD)/stamps/detail_route
 	@grep -E "Number of violations" $(BUILD)/logs/5_2_detail_route.log | tail -1
 	@grep -E "^(Antenna|Design area)" $(BUILD)/logs/5_2_detail_route.log
 
-$(BUILD)/stamps/finish: $(BUILD)/5_2_detail_route.odb flow/finish.tcl FORCE
+$(BUILD)/stamps/eco: $(BUILD)/5_2_detail_route.odb flow/extract.tcl flow/eco.tcl $(ROUTE_TCL) FORCE
+	$(call write_stamp,$(DONT_USE_CELLS))
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
+	@mkdir -p $(BUILD)/logs
+	@if ! DB=$(BUILD)/5_2_detail_route.odb SPEF=$(BUILD)/5_2_detail_route.spef \
+	  $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/5_3_extract.log 2>&1; then \
+	  tail -20 $(BUILD)/logs/5_3_extract.log; exit 1; \
+	fi
+	$(call run_stage,5_3_eco,eco)
+	@grep -E "^(setup|Nothing|Nets with|Design area)" $(BUILD)/logs/5_3_eco.log
+
+$(BUILD)/stamps/finish: $(BUILD)/5_3_eco.odb flow/finish.tcl FORCE
 	$(call write_stamp)
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish
@@ -169,8 +188,40 @@ $(BUILD)/final.odb: $(BUILD)/stamps/finish
 
 $(BUILD)/final.gds $(BUILD)/final.v: $(BUILD)/final.odb
 
-.PHONY: clock_tree global_route route final
-clock_tree: $(BUILD)/4_1_clock_tree.odb
+.PHONY: clock_tree global_route route eco final
+clock_tree: $(BUILD)/4_2_clock_repair.odb
 global_route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_detail_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/final.odb
+
+# Hand-off views: LEF, Liberty at each corner (one session each), netlist, SPEF, SDC, GDS
+VIEWS = $(BUILD)/views
+
+$(BUILD)/stamps/views: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc FORCE
+	$(call write_stamp)
+
+$(VIEWS)/skip_engine_typical.lib: $(BUILD)/stamps/views
+	@mkdir -p $(BUILD)/logs
+	@for corner in slow typical fast; do \
+	  echo "views $$corner: log in $(BUILD)/logs/7_views_$$corner.log"; \
+	  if ! CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD)/logs/7_views_$$corner.log 2>&1; then \
+	    tail -20 $(BUILD)/logs/7_views_$$corner.log; exit 1; \
+	  fi; \
+	done
+	cp $(BUILD)/final.gds $(VIEWS)/skip_engine.gds
+
+.PHONY: views
+views: $(VIEWS)/skip_engine_typical.lib
+
+# Sign-off of the finished layout, then the project's own checks. Outside CI; RECORD=1
+# writes the run's figures to runs/signoff.csv.
+.PHONY: signoff own-checks
+signoff: $(BUILD)/final.odb $(VIEWS)/skip_engine_typical.lib
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) || status=1; \
+	THREADS=$(THREADS) scripts/own_checks.sh $(BUILD) || status=1; \
+	exit $$status
+
+own-checks: $(BUILD)/final.odb
+	THREADS=$(THREADS) scripts/own_checks.sh $(BUILD)

@@ -10,7 +10,11 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+# The timing views for the top level leave the clock port undriven, since a driving cell
+# there would be counted into every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports clk]]
 set_load 5 [all_outputs]
 

@@ -185,12 +185,36 @@ Test and clocks
 
 Every flop is a scan flop on one of eight balanced chains, stitched by
 placement from ``scan_in`` on the west edge to ``scan_out`` on the east edge.
+Each chain takes an eighth of the flops, in a band of the core from south to
+north, and runs through it in five strips. Once the clock tree is built, each
+chain keeps its flops but takes them leaf by leaf of the tree
+(``flow/scan_restitch.tcl``), so that most shift paths join two flops on the
+same clock leaf and need no hold buffer; on the database of the first full
+pass this cut the changes of leaf along the chains from 9,746 to 1,922.
 The scan ports stand in the RTL, with ``scan_out`` tied low, and scan is
 inserted after synthesis. Clock gates are ICGx1 cells behind ``clock_gate``,
 one for each pipeline stage group, FIFO and configuration bank, with the test
 enable tied to ``scan_en``. The tree is built from the ``clk`` pin, and every
 memory clock pin (25 fF) is a sink that the tree builder balances with the
-registers. Memory clocks must arrive within 30 ps of the registers' mean.
+registers. Memory clocks, and the clocks of registers on port paths, must
+arrive within 30 ps of the registers' mean at every corner.
+
+The tree builder balances the branches behind clock gates only coarsely, so
+the clock tree stage balances them after the tree (``flow/clock_tree.tcl``
+and ``flow/clock_balance.tcl``), measured at the slow corner:
+
+- each clock gate, each memory and the root of the ungated registers' tree is
+  a group; an early group gets buffers in front of its clock pin, and a late
+  one is moved one level up its branch, onto the net that feeds its clock
+  buffer, never past a clock gate;
+- then each memory is brought within 10 ps of the mean;
+- then each register on a port path still more than 20 ps off is moved, or,
+  where the leaf buffer's registers are off as a whole, that buffer's input.
+
+Global routing repeats the last two steps on its own parasitics, since routes
+move arrivals by up to 10 ps. ``scripts/clock_report.tcl`` reports insertion
+delay, spread, the memory clocks and the port registers on the final
+database, and fails on any of them more than 30 ps from the mean.
 
 Floorplan
 ---------

@@ -1,6 +1,8 @@
 # Clock tree and timing repair at both corners
 source flow/corners.tcl
 source flow/reports.tcl
+source flow/clock_balance.tcl
+source flow/scan_restitch.tcl
 read_db $build/3_3_place.odb
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
@@ -24,10 +26,8 @@ report_cts
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 40
 
-# Constraints again
-# Port budgets count from the mean clock arrival, which exists only now.
+# The clock is propagated from here on.
 set ::clock_tree_built 1
-source constraints/func.sdc
 estimate_parasitics -placement
 report_clock_arrivals clk
 
@@ -36,8 +36,8 @@ report_clock_arrivals clk
 # with delay buffers of about 20 ps. That left some memories 50 to 60 ps, and the
 # registers behind some gates over 60 ps, off the registers' mean. Each memory clock pin,
 # each gate's clock pin and the root of the ungated registers' tree is a group here. An
-# early group gets buffers in front of its pin, and a late one loses a delay buffer that
-# drives it alone.
+# early group gets buffers in front of its pin, and a late one is taken one level up its
+# branch (a delay buffer that drove it alone goes).
 proc clock_group {iterm} {
   global group_of_net
   set net [$iterm getNet]
@@ -58,25 +58,6 @@ proc clock_group {iterm} {
   }
   set group_of_net($key) $group
   return $group
-}
-
-proc bypass_delay_buffer {iterm} {
-  set net [$iterm getNet]
-  set driver ""
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
-    }
-  }
-  if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} {
-    return 0
-  }
-  set upstream [[$driver findITerm A] getNet]
-  $iterm disconnect
-  $iterm connect $upstream
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  return 1
 }
 
 set gate_pins {}
@@ -113,63 +94,54 @@ for {set round 0} {$round < 4} {incr round} {
     dict set arrivals $group [dict get $times $name slow]
   }
 
+  # Late groups first, then the parasitics again, then early groups: insert_buffer on a
+  # net whose pins changed since the last estimate stops with EST-0104.
   set moved 0
+  set early {}
   dict for {group times} $arrivals {
     set offset [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e12}]
     set pin [dict get $group_pins $group]
     if {$offset < -$limit} {
-      set count [expr {max(1, round(-$offset / $step))}]
-      puts [format "Clock group %s at %+.1f ps: %d buffers" $group $offset $count]
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] -buffer_name clock_delay
-      }
-      incr moved
-    } elseif {$offset > $limit && [bypass_delay_buffer [sta::sta_to_db_pin $pin]]} {
-      puts [format "Clock group %s at %+.1f ps: one delay buffer out" $group $offset]
+      dict set early $group [list $pin $offset]
+    } elseif {$offset > $limit && [::clock_balance::move_up $pin]} {
+      puts [format "Clock group %s at %+.1f ps: one level up" $group $offset]
       incr moved
     }
+  }
+  estimate_parasitics -placement
+  dict for {group entry} $early {
+    lassign $entry pin offset
+    set count [expr {max(1, round(-$offset / $step))}]
+    puts [format "Clock group %s at %+.1f ps: %d buffers" $group $offset $count]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] -buffer_name clock_delay
+    }
+    incr moved
   }
   if {!$moved} break
 }
 
-detailed_placement
-estimate_parasitics -placement
-report_clock_arrivals clk
+# Memories one by one to within 10 ps at the slow corner, and registers on port paths
+# that are still more than 20 ps off, since global routing moves them by up to 10 ps more.
+set ::clock_balance::parasitics -placement
+::clock_balance::balance clk [::clock_balance::memory_sinks] 10 20 BUFx12_ASAP7_75t_L 4
+::clock_balance::balance clk [port_register_pins] 20 18 BUFx4_ASAP7_75t_L 4
 
-# Setup, then hold
-# Hold is repaired with scan_en free, so that the shift paths into SI are covered too.
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 8
-set_case_analysis 0 [get_ports scan_en]
-
-# Legalization moves the new buffers, and a first hold pass stops short on some scan
-# paths, so both repairs get one more round.
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 8
-set_case_analysis 0 [get_ports scan_en]
+# Scan chains leaf by leaf, then the buffers that the moves and the new chain order left
+# without load go. No net is made after this in the session (EST-0104).
+::scan_restitch::restitch 8
+::clock_balance::remove_orphans
+::scan_restitch::remove_orphans
 detailed_placement
 optimize_mirroring
 global_connect
-
-# Checks
 if {[check_placement -verbose] > 0} {
-  utl::error FLW 40 "Placement is not legal after the clock tree."
+  utl::error FLW 41 "Placement is not legal after the clock tree."
 }
 
-# Timing at both corners, with the propagated clock
-file mkdir $build/reports
 estimate_parasitics -placement
 report_design_area
 report_clock_arrivals clk
+report_port_registers clk
 report_clock_skew
-report_stage_timing 4_1_clock_tree
-unset_case_analysis [get_ports scan_en]
-puts "Hold with scan_en free"
-report_worst_slack -min
-set_case_analysis 0 [get_ports scan_en]
-
 write_db $build/4_1_clock_tree.odb

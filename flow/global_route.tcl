@@ -1,7 +1,8 @@
 # Global routing and repair on its parasitics
 source flow/corners.tcl
 source flow/reports.tcl
-read_db $build/4_1_clock_tree.odb
+source flow/clock_balance.tcl
+read_db $build/4_2_clock_repair.odb
 set ::clock_tree_built 1
 source constraints/func.sdc
 source $platform/setRC.tcl
@@ -16,6 +17,22 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/5
 
 estimate_parasitics -global_routing
 report_clock_arrivals clk
+report_port_registers clk
+
+# Memories and port registers again, on the routes' parasitics: one move a round, then
+# the moved clock nets are routed again.
+set ::clock_balance::parasitics -global_routing
+for {set round 0} {$round < 2} {incr round} {
+  global_route -start_incremental
+  set moved [::clock_balance::balance clk [::clock_balance::memory_sinks] 10 20 BUFx12_ASAP7_75t_L 1]
+  incr moved [::clock_balance::balance clk [port_register_pins] 20 18 BUFx4_ASAP7_75t_L 1]
+  detailed_placement
+  global_route -end_incremental
+  if {!$moved} break
+}
+estimate_parasitics -global_routing
+report_clock_arrivals clk
+report_port_registers clk
 puts "Before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -48,6 +65,7 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
+::clock_balance::remove_orphans
 global_connect
 
 # Checks
@@ -59,6 +77,7 @@ if {[check_placement -verbose] > 0} {
 estimate_parasitics -global_routing
 report_design_area
 report_clock_arrivals clk
+report_port_registers clk
 report_clock_skew
 report_stage_timing 5_1_global_route
 unset_case_analysis [get_ports scan_en]

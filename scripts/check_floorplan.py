@@ -92,7 +92,19 @@ def keepout(start, placed):
                     shapes.append(net.getName())
         wire = net.getWire()
         if wire is not None and overlaps(wire.getBBox(), box):
-            shapes.append(net.getName())
+            # Routed: each segment and via of the net, since its outline alone may span the box.
+            shape = odb.dbShape()
+            segments = odb.dbWireShapeItr()
+            segments.begin(wire)
+            while segments.next(shape):
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    layers = [via.getBottomLayer(), via.getTopLayer()]
+                else:
+                    layers = [shape.getTechLayer()]
+                if any(layer.getName() in low_layers for layer in layers) and overlaps(shape.getBox(), box):
+                    shapes.append(net.getName())
+                    break
     for bterm in placed.getBTerms():
         for bpin in bterm.getBPins():
             for pin_box in bpin.getBoxes():
@@ -244,7 +256,7 @@ def threshold_voltages(start, placed):
     counts = {"L": 0, "R": 0, "SL": 0}
     for inst in placed.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.getType() == "CORE_WELLTAP":
+        if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
             continue
         flavour = master.getName().rsplit("_", 1)[-1]
         counts[flavour] = counts.get(flavour, 0) + 1

@@ -1,0 +1,85 @@
+# Timing ECO on the routed database
+#
+# Reads the routed database with its extracted parasitics at the slow and fast corners and
+# repairs what is left: slew and capacitance, setup, and hold with scan_en free. Each net
+# whose pins changed or moved loses its wires, and only those nets are routed again. With
+# nothing to repair the database passes through unchanged.
+source flow/corners.tcl
+source flow/reports.tcl
+read_db $build/5_2_detail_route.odb
+set ::clock_tree_built 1
+source constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The routed database's parasitics, extracted in a session of their own
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_2_detail_route.spef
+}
+
+# Each net's pins and their places
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+puts "Before the ECO"
+report_worst_slack -max
+unset_case_analysis [get_ports scan_en]
+set hold [sta::worst_slack_cmd min]
+report_worst_slack -min
+set_case_analysis 0 [get_ports scan_en]
+set setup [sta::worst_slack_cmd max]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "setup %.1f ps, hold %.1f ps (scan_en free), %d slew or capacitance misses" \
+  [expr {$setup * 1e12}] [expr {$hold * 1e12}] $electrical]
+
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  puts "Nothing to repair."
+} else {
+  set before [net_pins]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 2 -skip_last_gasp
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 3
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  set after [net_pins]
+  set changed 0
+  dict for {name list} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $list} {
+      set net [[ord::get_db_block] findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  puts "Nets with changed pins, rerouted: $changed"
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 61 "Some nets are not routed after the ECO."
+  }
+  if {[check_placement -verbose] > 0} {
+    utl::error FLW 62 "Placement is not legal after the ECO."
+  }
+}
+
+report_design_area
+write_db $build/5_3_eco.odb
