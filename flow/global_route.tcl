@@ -19,13 +19,14 @@ estimate_parasitics -global_routing
 report_clock_arrivals clk
 report_port_registers clk
 
-# Memories and port registers again, on the routes' parasitics: one move a round, then
-# the moved clock nets are routed again.
+# Memories and port registers again, on the routes' parasitics, where they are more than
+# 15 and 25 ps off: one move a round, then the moved clock nets are routed again. (At 20 ps
+# the port registers were 606, all within 24 ps, on the first run with balancing.)
 set ::clock_balance::parasitics -global_routing
 for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
-  set moved [::clock_balance::balance clk [::clock_balance::memory_sinks] 10 20 BUFx12_ASAP7_75t_L 1]
-  incr moved [::clock_balance::balance clk [port_register_pins] 20 18 BUFx4_ASAP7_75t_L 1]
+  set moved [::clock_balance::balance clk [::clock_balance::memory_sinks] 15 20 BUFx12_ASAP7_75t_L 1]
+  incr moved [::clock_balance::balance clk [port_register_pins] 25 18 BUFx4_ASAP7_75t_L 1]
   detailed_placement
   global_route -end_incremental
   if {!$moved} break
