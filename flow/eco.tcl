@@ -46,17 +46,41 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "setup %.1f ps, hold %.1f ps (scan_en free), %d slew or capacitance misses" \
   [expr {$setup * 1e12}] [expr {$hold * 1e12}] $electrical]
 
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+# On the first full pass this extraction gave the same worst setup and hold slack and the
+# same 22 slew misses as the sign-off run. The margins cover the ECO's own rerouting; a hold
+# margin of 8 ps took 1,061 buffers where sign-off saw 20 endpoints miss.
+set setup_margin 5
+set hold_margin 3
+if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrical == 0} {
   puts "Nothing to repair."
 } else {
   set before [net_pins]
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 2 -skip_last_gasp
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 3
+  repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
+
+  # Only new and resized cells move in legalization, so that few routed nets change.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Cells held in place: [llength $locked]"
   set after [net_pins]
   set changed 0
   dict for {name list} $after {
