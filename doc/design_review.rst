@@ -76,7 +76,8 @@ First review
      - medium
      - Memory clock pins are sinks that the tree builder balances, within
        30 ps of the registers' mean.
-     - clock tree stage report (memory clock arrival and slew at TT), run C1
+     - clock tree stage report (memory clock arrival and slew at TT), runs
+       C1 and C2; ``scripts/clock_report.tcl`` on the final layout
    * - R9
      - The standing context memories fit the core height only while cells
        and taps take at least 7,092 um2.

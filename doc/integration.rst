@@ -9,8 +9,8 @@ early-skip decision engine.
 Placement
 ---------
 
-The block is a rectangle of 234.468 x 180.360 um (run P3 of the runs
-record; the outline is fixed at RTL freeze). It may be placed in any of the
+The block is a rectangle of 234.468 x 180.360 um (42,288.6 um2), fixed at
+RTL freeze. It may be placed in any of the
 orientations R0, MX, MY and R180, never rotated by 90 degrees, because the
 process allows gates and memories in one direction only. A copy that is
 mirrored must still land on the placement grid, so place it with
@@ -47,7 +47,9 @@ Supplies
 VDD and VSS are block pins on the M8 and M9 straps (21.6 um pitch). The top
 level joins them from its own M8 and M9 grid over the whole block. The static
 drop limit of 2% for each rail is shared between the block and the top level,
-since the drops add; the block's own share has not been measured yet.
+since the drops add. The block's own share, fed ideally over its 11 M9 pin
+shapes of each rail at the workload's power (60.8 mW), is 1.15% (8.1 mV,
+run R1), which leaves the top level 0.85%.
 
 Clock and timing
 ----------------
@@ -63,12 +65,23 @@ Scan
 ----
 
 Eight chains of 1,533 to 1,534 scan flops run from ``scan_in`` to
-``scan_out``. Each scan flop has an inverting output, so a chain with an odd
+``scan_out``. After the clock tree each chain takes its flops leaf by leaf
+of the tree, so the order of flops on a chain is the layout's and is written
+in the final netlist. Each scan flop has an inverting output, so a chain with an odd
 number of flops inverts. ``scan_en`` also opens every clock gate and holds the
 memories' chip enables low, so shifting never writes the memories.
 
 Hand-off views
 --------------
 
-The GDS, LEF, Liberty models at SS, TT and FF, the final netlist, SPEF and
-SDC come from the routed database. They are not built yet.
+``make views`` writes the GDS, the abstract LEF, Liberty models at SS, TT
+and FF, the final netlist, SPEF and the SDC from the final database into
+``build/flow/views/``. Each Liberty model comes from an OpenROAD session that
+loads one corner only, since with several corners loaded the fast model gets
+the slow corner's clock-to-output and hides hold misses at the top level, and
+from constraints without a driving cell on ``clk``, which would otherwise be
+counted into every arc. The views have not been built from a signed-off
+layout yet.
+
+The block's last hold repair (the ECO stage) keeps a margin of 3 ps at the
+fast corner. Flat timing of the block inside the top level has not been run.

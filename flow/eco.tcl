@@ -51,7 +51,24 @@ puts [format "setup %.1f ps, hold %.1f ps (scan_en free), %d slew or capacitance
 # margin of 8 ps took 1,061 buffers where sign-off saw 20 endpoints miss.
 set setup_margin 5
 set hold_margin 3
-if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrical == 0} {
+# Memory clocks on the extracted wires. On the first full pass the context memory farthest
+# from the tree came out 22 ps earlier than global routing had estimated (-39.8 ps against
+# the 30 ps limit), so an early memory gets buffers of about 20 ps in front of its clock pin
+# here. (Late memories were not seen; they would need a move up the tree.)
+lassign [::clock_arrival::measure clk] name pins means
+set early_memories {}
+foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == clk"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set offset [expr {([dict get $arrivals $name slow] - [dict get $means slow]) * 1e12}]
+  puts [format "Memory clock %s: %+.1f ps at SS" [get_full_name $cell] $offset]
+  if {$offset < -15} {
+    dict set early_memories [get_full_name $cell] [list $pin [expr {max(1, round(-$offset / 20.0))}]]
+  }
+}
+
+if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrical == 0
+    && ![dict size $early_memories]} {
   puts "Nothing to repair."
 } else {
   set before [net_pins]
@@ -60,6 +77,13 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  dict for {memory entry} $early_memories {
+    lassign $entry pin count
+    puts "Memory clock $memory: $count buffers"
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] -buffer_name clock_delay
+    }
+  }
   repair_design -slew_margin 10
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   unset_case_analysis [get_ports scan_en]

@@ -15,12 +15,14 @@ P2    6b0f4de   detailed place  -4.2      -16.6       +20.0     not run  --    2
 P3    ba125c9   detailed place  +1.9      0           +12.0     not run  --    22,114     60,733  shorter RTL paths, 8 threads
 C1    ba125c9   global route    +3.1      0           +5.0 (FF) 0        --    23,666     71,783  P3 database, tree, repair SS and FF
 P4    e9a469f   detailed place  +5.2      0           +12.0     not run  --    22,091     60,524  RTL read by Icarus, same logic
-R1    51f6e7d   global route    +3.5      0           +5.1 (FF) 0        --    23,814     --      first full pass, stage of C1
+R1    51f6e7d   GDS, sign-off   -12.8     -131.2      -7.7 (FF) 0        0     23,814     79,960  first full pass; signoff FAIL
 C2    0611669   clock repair    +7.1      0           +6.0 (FF) not run  --    23,141     --      balancing, scan in leaf order
 ===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
 
 Cells are synthesized cells for P1 and placed cells (taps left out) for P2
-and later runs. C1 times setup at SS and hold at FF with the clock propagated
+and later runs. R1's timing is the sign-off run's, on extracted parasitics
+(setup at SS, hold at FF, both modes); its DRC column counts markers beyond
+the stock blocks' rules. C1 times setup at SS and hold at FF with the clock propagated
 and global-route parasitics. P3 is the clean-clone run of ``make ci``; the same netlist placed
 at four threads gave WNS -10.3 ps and TNS -49.9 ps. P1's slack comes from a separate timing run of its placed database,
 because the flow's own report then timed ``scan_en`` as a functional input.

@@ -91,20 +91,25 @@ def keepout(start, placed):
                 if any(layer.getName() in low_layers for layer in layers) and overlaps(wire, box):
                     shapes.append(net.getName())
         wire = net.getWire()
-        if wire is not None and overlaps(wire.getBBox(), box):
-            # Routed: each segment and via of the net, since its outline alone may span the box.
-            shape = odb.dbShape()
-            segments = odb.dbWireShapeItr()
-            segments.begin(wire)
-            while segments.next(shape):
-                if shape.isVia():
-                    via = shape.getTechVia() or shape.getVia()
-                    layers = [via.getBottomLayer(), via.getTopLayer()]
-                else:
-                    layers = [shape.getTechLayer()]
-                if any(layer.getName() in low_layers for layer in layers) and overlaps(shape.getBox(), box):
-                    shapes.append(net.getName())
-                    break
+        if wire is not None:
+            # Routed: each segment and via of the net.
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            piece = odb.dbWirePathShape()
+            found = False
+            while not found and paths.getNextPath(path):
+                while paths.getNextShape(piece):
+                    shape = piece.shape
+                    if shape.isVia():
+                        via = shape.getTechVia() or shape.getVia()
+                        layers = [via.getBottomLayer(), via.getTopLayer()]
+                    else:
+                        layers = [shape.getTechLayer()]
+                    if any(layer.getName() in low_layers for layer in layers) and overlaps(shape.getBox(), box):
+                        shapes.append(net.getName())
+                        found = True
+                        break
     for bterm in placed.getBTerms():
         for bpin in bterm.getBPins():
             for pin_box in bpin.getBoxes():

@@ -5,12 +5,14 @@
 #
 # Reads the database at the slow and fast corners and prints, at each, the registers' mean
 # clock arrival (the insertion delay), their earliest and latest arrival, each memory's
-# clock against the mean and every register on a port path over the limit. It fails when
-# a memory clock or a port register is more than 30 ps from the mean at either corner, the
-# specification's limit, and when it cannot read or measure the database. With
+# clock against the mean and every register on a port path over its limit. It fails when
+# a memory clock is more than 30 ps from the mean at either corner (the specification's
+# limit for memory clocks), or a port register more than 5% of the period (46.875 ps, the
+# bar of sign-off's port skew), and when it cannot read or measure the database. With
 # PARASITICS=extract (the default for a routed database) it extracts the routed wires
 # with the platform's rules.
 set limit 30.0
+set port_limit 46.875
 if {![info exists ::env(DB)] || ![file exists $::env(DB)]} {
   puts "FAIL no database: set DB to an .odb file"
   exit 1
@@ -91,7 +93,7 @@ if {[catch {
     dict for {corner offset} $corners {
       set low [expr {min($low, $offset)}]
       set high [expr {max($high, $offset)}]
-      if {abs($offset) > $limit} {
+      if {abs($offset) > $port_limit} {
         lappend over [format "%s %s %+.1f ps" $cell $corner $offset]
       }
     }
@@ -106,7 +108,7 @@ if {[catch {
   exit 1
 }
 if {$failures} {
-  puts "FAIL $failures memory clocks or port registers more than $limit ps from the mean"
+  puts "FAIL $failures memory clocks over $limit ps or port registers over $port_limit ps from the mean"
   exit 1
 }
-puts "PASS memory clocks and port registers within $limit ps of the mean at both corners"
+puts "PASS memory clocks within $limit ps and port registers within $port_limit ps of the mean at both corners"

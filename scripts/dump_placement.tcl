@@ -18,7 +18,10 @@ foreach blockage [$block getBlockages] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
-  if {[$master isBlock]} {
+  if {[$master getType] eq "CORE_SPACER"} {
+    # fill cells of a finished layout are left out of the picture
+    continue
+  } elseif {[$master isBlock]} {
     set kind macro
   } elseif {[string match "TAPCELL*" [$master getName]]} {
     set kind tap

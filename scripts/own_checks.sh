@@ -32,7 +32,7 @@ run() {
   shift
   local start=$SECONDS
   if "$@" > "$logs/$name.log" 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s): $(grep -E '^(PASS|FAIL)' "$logs/$name.log" | tail -1)"
+    echo "PASS $name ($((SECONDS - start)) s): $(grep -E 'PASS|FAIL' "$logs/$name.log" | tail -1)"
   else
     echo "FAIL $name ($((SECONDS - start)) s), log in $logs/$name.log:"
     grep -E 'FAIL|Error|error' "$logs/$name.log" | tail -5 | sed 's/^/    /'

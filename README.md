@@ -9,49 +9,66 @@ accumulates energy minus lambda times rate into the 8x8 margin. It is flat on
 ASAP7 at 1.0667 GHz (937.5 ps) at SS, with ten SRAM macros, and is hardened
 once and placed four times.
 
-**Status: not signed off.** The design is placed, its clock tree is built
-and it is globally routed (run C1); detailed routing, the GDS and the
-`signoff` run are still to come. The placement figures below come from commit
-`ba125c9` (run P3, `make ci` on a clean clone), the clock and global-route
-figures from run C1 on that database. Later commits made the datapath RTL
-readable by Icarus without changing its logic (Yosys proves each changed
-module equal) and add the clock-tree and routing stages. On the current RTL,
-`make ci` on a clean clone (run P4, commit `e9a469f`) gives 58,501
-synthesized and 60,524 placed cells, 12.4% SLVT, and WNS +5.2 ps, TNS 0 and
-hold +12.0 ps at placement.
+**Status: not signed off.** The first full pass (run R1, commit `51f6e7d`)
+reached a routed layout and a GDS, and the first whole `signoff` run on it
+ended **SIGNOFF FAIL**: 22 checks passed, among them DRC, LVS, routing,
+static IR drop (1.15%), power, equivalence of the synthesised and final
+netlists, and the gate-level bench on both; rtl, structure, slack, clocks,
+electrical and record failed (see below and `signoff/pending`). The figures
+below come from R1 unless a row names another run. The second pass (run R2,
+commit `abe6bcf` and later) carries the clock balancing and scan order of
+run C2 and an ECO stage on the routed database; it had reached detailed
+routing when this was written.
 
-![Placement, flops coloured by unit](doc/figures/placement.png)
+RTL freeze: the RTL is frozen at commit `0988112` (the last change to
+`rtl/`). The outline that 54% starting utilization gave is fixed with it:
+die 234.468 x 180.360 um, 42,288.6 um2 (core 230.148 x 176.040 um). Later
+RTL changes need a reason from a report, a review or a failing test.
 
-*Detailed placement (run P3 in runs/). Flops are coloured by unit, other
-cells grey, on a black ground; the eight window banks sit in two rows on the west side with the
-keep-out (red) between them, and the two context memories stand on the east
-edge. Drawn by `scripts/layout_picture.py`.*
+![Final layout of run R1, flops coloured by unit](doc/figures/layout_r1.png)
+
+*Final layout of run R1 (routed, fill left out). Flops are coloured by unit,
+other cells grey, on a black ground; the eight window banks sit in two rows
+on the west side with the keep-out (red) between them, and the two context
+memories stand on the east edge. Drawn by `scripts/dump_placement.tcl` and
+`scripts/layout_picture.py` from `final.odb`.*
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | nine bench runs pass | signoff bench | met on RTL |
-| Throughput | at most 384 cycles per CTU | 384 (`row_cycles` 23,093 for 60 CTUs) | bench workload | met |
-| Setup, SS, 937.5 ps | slack >= 0 after routing | +3.1 ps WNS, 0 TNS at global route, propagated clock | C1 | open (not detail-routed) |
-| Hold, FF | slack >= 0, both modes | +5.0 ps at global route, repaired with `scan_en` free | C1 | open (shift mode alone not timed) |
-| Clock | memory clocks within 30 ps of the registers' mean, slew at TT within 60 ps | -32.9 to +10.6 ps, 55.2 ps; `rst_q` +46.8 ps off the mean | C1 | open (bank 1 and `rst_q` over) |
-| Scan shift, 100 MHz | eight chains | eight chains of 1,533 to 1,534 flops, flushed | P3, `scripts/scan_flush.sh` | met at placement |
+| Function | bit-exact against the reference model | nine bench runs pass on RTL; gatesim passes on the synthesised and final netlists; coverage 100% of lines and branches; mutants 100% caught | R1 sign-off | met |
+| RTL to layout | final netlist matches the RTL | equiv (synthesised to final) passes; rtl leaves 1,402 registers unproved, since synthesis names array registers by a flat index | R1 sign-off | open |
+| Throughput | at most 384 cycles per CTU | 384 (`row_cycles` 23,093 for 60 CTUs) | R1 sign-off | met |
+| Setup, SS, 937.5 ps | slack >= 0, extracted | -12.8 ps, 16 endpoints | R1 sign-off | open (ECO stage added after R1) |
+| Hold, FF and TT, both modes | slack >= 0, extracted | -7.7 ps at FF, -0.5 ps at TT, 20 shift paths | R1 sign-off | open (as setup) |
+| Slew | Liberty's 320 ps | 22 pins up to 346.5 ps | R1 sign-off | open (as setup) |
+| Port registers | within 5% of the period of the mean (sign-off) | 191 over 46.9 ps, worst +56.0 ps; -26.3 to +22.7 ps at global route in R2 | R1 sign-off, R2 | open |
+| Memory clocks | within 30 ps of the registers' mean | -39.8 to +6.4 ps at SS (context memory 0 over; -17.7 ps at global route) | R1, `scripts/clock_report.tcl` | open |
+| Clock slew at TT | at most 60 ps | 68.5 ps on 15 of 12,271 pins | R1 sign-off | open |
+| Scan shift, 100 MHz | eight chains | eight chains of 1,533 to 1,534 flops, flushed on the final netlist; shift-mode setup +5.5 ns | R1, `scripts/scan_flush.sh` | met |
 | No unknown control output after reset | four-state run | passes | `scripts/xcheck.sh` (Icarus) | met on RTL |
-| Margin loop | single-cycle loop, slack at SS | 24 flops, +227 ps, placed | P3, `scripts/margin_loop.tcl` | met at placement |
-| Size | about 50,000 placed cells | 58,673 synthesized, 60,733 placed (`KEPT_COEFFS` = 6) | P3 | over the estimate, see below |
-| SLVT share | at most 32% of cells | 12.0% | P3 | met at placement |
-| Outline | 1.3:1, 54% starting utilization | 234.468 x 180.360 um die, 54.04% | P3 | met |
-| Keep-out | 20 x 20 um, no cells, no M1 to M4 | placement blockage and M1 to M4 routing blockage | P3 | cells checked; wires not routed yet |
-| Pins | streams west, decisions east | as specified, checked | P3 | met |
-| Static IR drop | 2% per rail | not run | | open |
-| DRC, LVS | clean | not run | | open |
+| Size | about 50,000 placed cells | 58,491 synthesized, 79,960 placed (12,056 hold buffers; 3,704 in R2's repair) at `KEPT_COEFFS` = 6 | R1 | over the estimate, see below |
+| SLVT share | at most 32% of cells | 9.9% of 79,960 | R1, `scripts/check_floorplan.py` | met |
+| Outline | 1.3:1, 54% starting utilization | 234.468 x 180.360 um die, 54.00% | R1 | met, frozen |
+| Keep-out | 20 x 20 um, no cells, no M1 to M4 | no cell and no M1 to M4 shape inside, routed | R1, `scripts/check_floorplan.py` | met |
+| Pins | streams west, decisions east | as specified | R1 | met |
+| Signal and supply layers | signals M2 to M7, supplies to M9 | routing check passes with top layer M7 and supplies M9 | R1 sign-off | met |
+| Static IR drop | 2% per rail | 1.15% (8.1 mV), fed over the block's M9 pins | R1 sign-off | met |
+| DRC, LVS | clean | no marker beyond the stock blocks' rules; LVS passes (memories as black boxes) | R1 sign-off | met |
+| Power | reported | 60.8 mW on the workload, 41.5 mW of it the memories' Liberty power | R1 sign-off | reported |
 
 The size estimate of 50,000 cells is missed at the smallest `KEPT_COEFFS` the
 architecture accepts (6). About 12,300 flops hold the vector store, the
 per-QP skip offsets, the fill buffer and the FIFOs, which the plan makes
 registers; at six coefficients `KEPT_COEFFS` is the nearest the design can
 come.
+
+The project's own checks on R1's final layout (`scripts/own_checks.sh`):
+four-state reset check, scan flush of all eight chains, margin loop (24 flops,
++237.1 ps at SS on the final database, placement parasitics), and the floorplan check
+(7 of 7, with the routed keep-out) pass; the clock report fails, with context
+memory 0 at -39.8 ps and 191 port registers over 46.9 ps.
 
 ## What is here
 
@@ -63,7 +80,7 @@ come.
 | `tests/cases/` | generated bench cases (see its README) |
 | `constraints/` | `func.sdc` and `shift.sdc`, in ps and fF |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to the final layout |
-| `scripts/` | floorplan and scan check, margin loop, scan flush, four-state reset check, layout picture |
+| `scripts/` | own checks (floorplan and scan, margin loop, scan flush, four-state reset, clock report, `own_checks.sh`), a bad-input probe, layout picture |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -83,16 +100,42 @@ This runs `signoff run signoff/skip_engine.toml --only lock,design,bench,mutants
 the flow through detailed placement at eight threads, `signoff run --early` on
 the placed database, and `scripts/check_floorplan.py`, which holds the placed
 design to the floorplan and scan targets. `tb/run_bench.sh` runs the bench
-alone in about two seconds. `make place` rebuilds the placed database from
-committed files; every stage is redone only when the content of its inputs
-changes.
+alone in about two seconds. Every stage is redone only when the content of
+its inputs changes.
+
+Outside CI:
+
+| Command | What it builds or runs |
+|---|---|
+| `make final` | clock tree, clock repair, global and detailed route, ECO on the extracted layout, fill, `final.odb`, `final.v`, `final.gds` |
+| `make views` | the hand-off views in `build/flow/views/`: LEF, Liberty at SS, TT and FF (one session a corner), SPEF, SDC, netlist, GDS |
+| `make signoff` | all of the above from a clean checkout, then the whole `signoff` run and `scripts/own_checks.sh` (`RECORD=1` records the figures) |
+| `make own-checks` | the project's own checks on the final layout |
+
+The project's own checks, each seen to fail on a bad input and failing when
+it cannot run: the four-state reset simulation (`scripts/xcheck.sh`), the
+scan flush of the final netlist through all eight chains
+(`scripts/scan_flush.sh`), the margin loop (`scripts/margin_loop.tcl`), the
+floorplan, keep-out, pin, macro, chain, layer and SLVT targets
+(`scripts/check_floorplan.py`, on the final database too) and the clock
+report (`scripts/clock_report.tcl`: insertion delay, spread, memory clocks
+within 30 ps, port registers within 5% of the period; it fails on run C1's
+database, where bank 1 stood at -32.9 ps).
 
 ## Closed and open
 
-Closed: the function on RTL (nine bench runs, coverage, mutants with no
-survivor in the last draw), throughput, the floorplan and scan targets at
-placement, the SLVT share, the margin loop, the four-state reset check and
-the scan flush. Open: detailed routing, the GDS, the whole `signoff` run in
-both modes and at every corner, hold in shift mode on its own, the two clock
-figures over 30 ps, static IR drop, DRC and LVS, the hand-off views, and RTL
-freeze. `make route` and `make final` carry the flow on from `make place`.
+Closed: the function (RTL, synthesised and final netlists), throughput,
+equivalence of the synthesised and final netlists, DRC, LVS, routing, static
+IR drop, the floorplan and pin targets, the outline (frozen with the RTL).
+
+Open, with the cause of each in `signoff/pending` and runs/:
+- rtl: synthesis names array registers by a flat index; next, keep their names.
+- setup, hold and slew after routing: R1 had no ECO stage; R2 has one.
+- port registers' clock skew: fixed by the balancing of run C2 at global
+  route; to be shown after routing in R2.
+- clock slew at TT (68.5 ps on 15 pins).
+- size: 79,960 placed cells in R1 against about 50,000 planned.
+- record: `runs/signoff.csv` is written by the first whole run with the ECO
+  stage.
+- the hand-off views and `make signoff` from a clean checkout have not been
+  run yet; they are written and wait for R2's layout.
