@@ -129,7 +129,10 @@ equivalence of the synthesised and final netlists, DRC, LVS, routing, static
 IR drop, the floorplan and pin targets, the outline (frozen with the RTL).
 
 Open, with the cause of each in `signoff/pending` and runs/:
-- rtl: synthesis names array registers by a flat index; next, keep their names.
+- rtl: synthesis names the registers of unpacked arrays by a flat index that
+  sign-off's reading of the RTL does not use; declared packed, both sides
+  name them alike (tried on one module). This needs an RTL change after
+  freeze, for which the failing check is the reason, and a new layout.
 - setup, hold and slew after routing: R1 had no ECO stage; R2 has one.
 - port registers' clock skew: fixed by the balancing of run C2 at global
   route; to be shown after routing in R2.
