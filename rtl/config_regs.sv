@@ -28,7 +28,8 @@ module config_regs (
   logic [51:0]   offset_load;
   logic [1:0]    lane_source [4];
   logic [23:0]   lane [4];
-  logic [23:0]   offsets [52];
+  // Packed, so that synthesis and sign-off's reading of the RTL name its registers alike
+  logic [51:0][23:0] offsets;
 
   // Clock gates per bank
   clock_gate u_rate_gate (

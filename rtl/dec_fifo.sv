@@ -15,7 +15,8 @@ module dec_fifo (
   output logic            pop_q
 );
 
-  logic [63:0]    entry [8];
+  // Packed, so that synthesis and sign-off's reading of the RTL name its registers alike
+  logic [7:0][63:0] entry;
   logic [2:0]     head;
   logic [2:0]     tail;
   logic [3:0]     count;

@@ -58,10 +58,12 @@ module predictor (
   logic               s2_gclk;
   logic               skip_gclk;
 
-  logic [27:0]        context_vector [8][2];
-  logic [3:0]         context_ref_idx [8][2];
-  logic [1:0]         context_skip [8];
-  logic [1:0]         context_decided [8];
+  // Context entries are indexed by {block row, column parity}. The arrays are packed so
+  // that synthesis and sign-off's reading of the RTL name their registers alike.
+  logic [15:0][27:0]  context_vector;
+  logic [15:0][3:0]   context_ref_idx;
+  logic [15:0]        context_skip;
+  logic [15:0]        context_decided;
 
   logic               prep_parity;
   logic [2:0]         prep_blk_y;
@@ -155,10 +157,10 @@ module predictor (
     prep_column_zero <= next_column_zero;
     prep_first_row <= slot_first_row[next_slot];
     prep_ref_idx <= slot_ref_idx[next_slot];
-    prep_left_vector <= context_vector[next_blk_y][!next_blk_x[0]];
-    prep_left_usable <= !next_column_zero & (context_ref_idx[next_blk_y][!next_blk_x[0]] == slot_ref_idx[next_slot]);
-    prep_up_vector <= context_vector[next_blk_y - 3'd1][next_blk_x[0]];
-    prep_up_skip <= context_skip[next_blk_y - 3'd1][next_blk_x[0]];
+    prep_left_vector <= context_vector[{next_blk_y, !next_blk_x[0]}];
+    prep_left_usable <= !next_column_zero & (context_ref_idx[{next_blk_y, !next_blk_x[0]}] == slot_ref_idx[next_slot]);
+    prep_up_vector <= context_vector[{3'(next_blk_y - 3'd1), next_blk_x[0]}];
+    prep_up_skip <= context_skip[{3'(next_blk_y - 3'd1), next_blk_x[0]}];
     prep_coarse <= coarse_vector;
   end
 
@@ -242,7 +244,7 @@ module predictor (
 
   // Latest neighbour's skip flag
   assign late_bypass = done_valid & (done_blk_y == late_row) & (done_blk_x[0] == late_parity);
-  assign late_skip = late_bypass ? done_skip : context_skip[late_row][late_parity];
+  assign late_skip = late_bypass ? done_skip : context_skip[{late_row, late_parity}];
   assign use_late = late_usable & late_skip;
 
   // Stage 2 and own context
@@ -265,8 +267,8 @@ module predictor (
     s2_release <= s1_release;
     s2_row_end <= s1_row_end;
     s2_row_odd <= s1_row_odd;
-    context_vector[s1_blk_y][s1_blk_x[0]] <= use_late ? late_vector : rest_vector;
-    context_ref_idx[s1_blk_y][s1_blk_x[0]] <= slot_ref_idx[s1_slot];
+    context_vector[{s1_blk_y, s1_blk_x[0]}] <= use_late ? late_vector : rest_vector;
+    context_ref_idx[{s1_blk_y, s1_blk_x[0]}] <= slot_ref_idx[s1_slot];
   end
 
   // Skip flags
@@ -278,27 +280,25 @@ module predictor (
   );
 
   always_ff @(posedge skip_gclk) begin
-    context_skip[done_blk_y][done_blk_x[0]] <= done_skip;
+    context_skip[{done_blk_y, done_blk_x[0]}] <= done_skip;
   end
 
   // The decided block's carried vector is still in its context register. The next block of the row
   // with the same parity issues two neighbour delays after it.
-  assign done_vector = context_vector[done_blk_y][done_blk_x[0]];
+  assign done_vector = context_vector[{done_blk_y, done_blk_x[0]}];
 
   // Context order checks
   assign up_row = s1_blk_y - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      for (int r = 0; r < 8; r++) begin
-        context_decided[r] <= 2'b00;
-      end
+      context_decided <= 16'd0;
     end else begin
       if (done_valid) begin
-        context_decided[done_blk_y][done_blk_x[0]] <= 1'b1;
+        context_decided[{done_blk_y, done_blk_x[0]}] <= 1'b1;
       end
       if (s1_load) begin
-        context_decided[s1_blk_y][s1_blk_x[0]] <= 1'b0;
+        context_decided[{s1_blk_y, s1_blk_x[0]}] <= 1'b0;
       end
     end
   end
@@ -307,10 +307,10 @@ module predictor (
     if (rst_n && rst_q && s1_load) begin
       assert (late_row == (s1_column_zero ? up_row : s1_blk_y) && late_parity == (s1_blk_x[0] ^ !s1_column_zero))
         else $error("prepared neighbours belong to another block");
-      assert (!(late_usable || !s1_column_zero) || late_bypass || context_decided[late_row][late_parity])
+      assert (!(late_usable || !s1_column_zero) || late_bypass || context_decided[{late_row, late_parity}])
         else $error("neighbour context read before its decision");
       assert (s1_column_zero || s1_blk_y == 3'd0
-              || (context_decided[up_row][s1_blk_x[0]] && known_up_skip == context_skip[up_row][s1_blk_x[0]]))
+              || (context_decided[{up_row, s1_blk_x[0]}] && known_up_skip == context_skip[{up_row, s1_blk_x[0]}]))
         else $error("above context changed after preparation");
     end
   end

@@ -59,7 +59,8 @@ module scheduler #(
   logic [3:0]        held;
   logic [2:0]        src_owed;
   logic [1:0]        recent;
-  logic [4:0]        row_timer [8];
+  // Packed, so that synthesis and sign-off's reading of the RTL name its registers alike
+  logic [7:0][4:0]   row_timer;
   logic [7:0]        row_clear;
   logic [4:0]        first_column_timer;
   logic              first_column_clear;

@@ -27,6 +27,19 @@ and global-route parasitics. P3 is the clean-clone run of ``make ci``; the same 
 at four threads gave WNS -10.3 ps and TNS -49.9 ps. P1's slack comes from a separate timing run of its placed database,
 because the flow's own report then timed ``scan_en`` as a functional input.
 
+After R2 was started, seven register arrays (``offsets`` in
+``config_regs``, ``entry`` in ``dec_fifo``, ``row_timer`` in ``scheduler``
+and the four context arrays of ``predictor``, now indexed by block row and
+column parity together) were declared packed, because R1's ``rtl`` check
+could not pair the registers that synthesis names by a flat index. On that
+RTL, synthesised and floorplanned at four threads: ``rtl`` 7 of 7 and
+``equiv`` 6 of 6 pass (10 of 37,878 points rest on random cycles),
+58,860 cells, 54.03% at the start of placement; design, bench (9 runs),
+coverage and mutants pass; the four-state reset check passes. A Yosys
+induction could not prove each changed module equal to its old form, since it
+pairs registers by name and the names changed; that is not a proof either
+way.
+
 The trial route of a context memory rotated by 90 degrees was not run. The
 process allows no rotated memory, so there is no rotated fallback to prove
 (case S6 of the design review); the upright memories fit with 9.4 um of core

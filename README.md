@@ -20,10 +20,18 @@ commit `abe6bcf` and later) carries the clock balancing and scan order of
 run C2 and an ECO stage on the routed database; it had reached detailed
 routing when this was written.
 
-RTL freeze: the RTL is frozen at commit `0988112` (the last change to
-`rtl/`). The outline that 54% starting utilization gave is fixed with it:
-die 234.468 x 180.360 um, 42,288.6 um2 (core 230.148 x 176.040 um). Later
-RTL changes need a reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit `0988112`, with the outline that
+54% starting utilization gave: die 234.468 x 180.360 um, 42,288.6 um2 (core
+230.148 x 176.040 um), which does not grow. One change followed, for a
+failing check: R1's `rtl` check could not pair the registers of unpacked
+arrays, which synthesis names by a flat index, so seven register arrays in
+four modules are now declared packed (the commit after `3805fd5`; see
+runs/index.rst). On that RTL the `rtl` and `equiv` checks pass on
+a synthesised netlist (7 of 7 and 6 of 6), and design, bench, coverage and
+mutants pass; the change was not proved equal to the old RTL by a tool, and
+no layout of it has been made yet. Synthesis gives 58,860 cells (58,501
+before) and 54.03% at the start of placement. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ![Final layout of run R1, flops coloured by unit](doc/figures/layout_r1.png)
 
@@ -129,10 +137,9 @@ equivalence of the synthesised and final netlists, DRC, LVS, routing, static
 IR drop, the floorplan and pin targets, the outline (frozen with the RTL).
 
 Open, with the cause of each in `signoff/pending` and runs/:
-- rtl: synthesis names the registers of unpacked arrays by a flat index that
-  sign-off's reading of the RTL does not use; declared packed, both sides
-  name them alike (tried on one module). This needs an RTL change after
-  freeze, for which the failing check is the reason, and a new layout.
+- rtl: failed on R1 and R2, whose RTL declared register arrays unpacked; the
+  packed declarations pass the check on a synthesised netlist, and a layout
+  of that RTL is the next pass.
 - setup, hold and slew after routing: R1 had no ECO stage; R2 has one.
 - port registers' clock skew: fixed by the balancing of run C2 at global
   route; to be shown after routing in R2.
