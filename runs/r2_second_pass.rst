@@ -2,10 +2,10 @@ R2: second pass, with clock balancing, scan order and the ECO stage
 ===================================================================
 
 ``make global_route`` and then ``make final`` at eight threads on a clean
-clone of commit ``0611669``, with later commits pulled in before each stage
+clone of commit ``0611669``, with later commits pulled in before the stage
 that they change was reached: ``abe6bcf`` (global-route balancing limits)
 before global routing, ``692ec28`` and ``f1b0067`` (ECO margins, memory clock
-delays in the ECO) before the ECO stage. The stages up to global routing gave
+delays in the ECO) during detailed routing. The stages up to global routing gave
 the same figures as the trial of run C2, which used four threads.
 
 ========================== ===================================================
@@ -24,3 +24,11 @@ global route               setup -1.74 ps (one endpoint), hold +4.83 ps; no
                            -26.2 to +22.7 ps, memories -13.8 to +5.0 ps;
                            23,230 um2; 1,142 s
 ========================== ===================================================
+
+Detailed routing ran at eight threads beside other jobs (the sign-off run
+of R1 and trials at four threads) and reached 24,844 violations after the
+first iteration (35 min) and 3,825 after the second (40 min); it was then
+stopped, since the RTL had changed (packed register arrays, for the rtl
+check) and a layout of the old RTL could no longer be signed off. The next
+pass starts from the new RTL. R2 gave no routed database, no ECO figures and
+no sign-off run.

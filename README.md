@@ -16,9 +16,12 @@ static IR drop (1.15%), power, equivalence of the synthesised and final
 netlists, and the gate-level bench on both; rtl, structure, slack, clocks,
 electrical and record failed (see below and `signoff/pending`). The figures
 below come from R1 unless a row names another run. The second pass (run R2,
-commit `abe6bcf` and later) carries the clock balancing and scan order of
-run C2 and an ECO stage on the routed database; it had reached detailed
-routing when this was written.
+commit `abe6bcf`) with the clock balancing and scan order of run C2 reached
+global routing (setup -1.7 ps on one endpoint, hold +4.8 ps, no overflow,
+port registers within 26.3 ps, memories within 13.8 ps) and was stopped in
+detailed routing when the RTL changed for the rtl check. The next pass,
+from the current RTL, had been started through global routing when this
+was written; it has no figures here yet.
 
 RTL freeze: the RTL was frozen at commit `0988112`, with the outline that
 54% starting utilization gave: die 234.468 x 180.360 um, 42,288.6 um2 (core
