@@ -32,8 +32,10 @@ four modules are now declared packed (the commit after `3805fd5`; see
 runs/index.rst). On that RTL the `rtl` and `equiv` checks pass on
 a synthesised netlist (7 of 7 and 6 of 6), and design, bench, coverage and
 mutants pass; the change was not proved equal to the old RTL by a tool, and
-no layout of it has been made yet. Synthesis gives 58,860 cells (58,501
-before) and 54.03% at the start of placement. Later RTL changes need a
+no layout of it has been routed yet. Synthesis gives 58,860 cells (58,501
+before); `make ci` on a clean clone of it (run P5) places 60,903 cells at
+11.2% SLVT with WNS +3.9 ps, TNS 0 and hold +11.9 ps, and passes the
+floorplan check 7 of 7. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 ![Final layout of run R1, flops coloured by unit](doc/figures/layout_r1.png)
