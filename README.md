@@ -28,7 +28,7 @@ RTL freeze: the RTL was frozen at commit `0988112`, with the outline that
 230.148 x 176.040 um), which does not grow. One change followed, for a
 failing check: R1's `rtl` check could not pair the registers of unpacked
 arrays, which synthesis names by a flat index, so seven register arrays in
-four modules are now declared packed (the commit after `3805fd5`; see
+four modules are now declared packed (commit `bd17ad6`; see
 runs/index.rst). On that RTL the `rtl` and `equiv` checks pass on
 a synthesised netlist (7 of 7 and 6 of 6), and design, bench, coverage and
 mutants pass; the change was not proved equal to the old RTL by a tool, and
@@ -51,7 +51,7 @@ memories stand on the east edge. Drawn by `scripts/dump_placement.tcl` and
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Function | bit-exact against the reference model | nine bench runs pass on RTL; gatesim passes on the synthesised and final netlists; coverage 100% of lines and branches; mutants 100% caught | R1 sign-off | met |
-| RTL to layout | final netlist matches the RTL | equiv (synthesised to final) passes; rtl leaves 1,402 registers unproved, since synthesis names array registers by a flat index | R1 sign-off | open |
+| RTL to layout | final netlist matches the RTL | R1: equiv (synthesised to final) passes; rtl leaves 1,402 registers unproved, since synthesis named array registers by a flat index. With the arrays packed (`bd17ad6`) rtl passes 7 of 7 on a synthesised netlist | R1 sign-off; trial on `bd17ad6` | open until a layout of `bd17ad6` passes |
 | Throughput | at most 384 cycles per CTU | 384 (`row_cycles` 23,093 for 60 CTUs) | R1 sign-off | met |
 | Setup, SS, 937.5 ps | slack >= 0, extracted | -12.8 ps, 16 endpoints | R1 sign-off | open (ECO stage added after R1) |
 | Hold, FF and TT, both modes | slack >= 0, extracted | -7.7 ps at FF, -0.5 ps at TT, 20 shift paths | R1 sign-off | open (as setup) |
