@@ -19,9 +19,11 @@ below come from R1 unless a row names another run. The second pass (run R2,
 commit `abe6bcf`) with the clock balancing and scan order of run C2 reached
 global routing (setup -1.7 ps on one endpoint, hold +4.8 ps, no overflow,
 port registers within 26.3 ps, memories within 13.8 ps) and was stopped in
-detailed routing when the RTL changed for the rtl check. The next pass,
-from the current RTL, had been started through global routing when this
-was written; it has no figures here yet.
+detailed routing when the RTL changed for the rtl check. The third pass
+(run R3, the current RTL, commit `bd17ad6`) reached global routing: setup
++3.0 ps, hold +5.0 ps, no overflow, memories within 14.4 ps and port
+registers within 35.2 ps of the mean, with 1,218 hold buffers (12,056 in
+R1); its detailed routing, ECO and sign-off are the next work.
 
 RTL freeze: the RTL was frozen at commit `0988112`, with the outline that
 54% starting utilization gave: die 234.468 x 180.360 um, 42,288.6 um2 (core
