@@ -1,10 +1,28 @@
 # Timing ECO on the routed database
 #
-# Reads the routed database with its extracted parasitics at the slow and fast corners and
-# repairs what is left: slew and capacitance, setup, and hold with scan_en free. Each net
-# whose pins changed or moved loses its wires, and only those nets are routed again. With
-# nothing to repair the database passes through unchanged.
-source flow/corners.tcl
+# Reads the routed database with its extracted parasitics at the slow, fast and typical
+# corners and repairs what is left: clock pins over the clock slew target, early memory
+# clocks, slew and capacitance, setup, and hold with scan_en free. Each net whose pins
+# changed or moved loses its wires, and only those nets are routed again. With nothing to
+# repair the database passes through unchanged.
+#
+# The stages before this one time the slow and fast corners (flow/corners.tcl). Sign-off
+# judges clock slew at the typical corner, so this stage loads that corner too; the
+# libraries are the same files with the TT tag.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BUILD)
+suppress_message STA 1212
+define_corners slow fast typical
+foreach {corner tag} {slow SS fast FF typical TT} {
+  foreach flavour {LVT RVT SLVT} {
+    foreach {group issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_$issue
+    }
+  }
+  foreach memory {fakeram_256x64 fakeram7_2048x39} {
+    read_liberty -corner $corner $platform/lib/NLDM/$memory.lib
+  }
+}
 source flow/reports.tcl
 read_db $build/5_2_detail_route.odb
 set ::clock_tree_built 1
@@ -15,8 +33,27 @@ unset_dont_use [get_lib_cells */SDFH*]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The routed database's parasitics, extracted in a session of their own
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   read_spef -corner $corner $build/5_2_detail_route.spef
+}
+
+# Clock pins whose slew at the typical corner is over the limit, by net: a dict from net
+# name to a list of {pin slew_ps}. Memory clock pins are among the register clock pins.
+proc clock_slew_misses {limit} {
+  set keys(-corner) typical
+  set scenes [sta::parse_scenes_or_all keys]
+  set misses {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew 0.0
+    foreach transition {rise fall} {
+      set slew [expr {max($slew, [$vertex slew_scenes_string $transition $scenes max 0 2])}]
+    }
+    if {$slew > $limit} {
+      dict lappend misses [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
+    }
+  }
+  return $misses
 }
 
 # Each net's pins and their places
@@ -67,8 +104,24 @@ foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
   }
 }
 
+# Clock slew at the typical corner. Sign-off's limit is 60 ps; on the routed wires of the
+# third pass's global route the worst were a memory clock pin 52 um from its delay buffer
+# (94 ps) and two registers 36 um from their leaf buffer (74 ps), with slew nearly equal at
+# all three corners, so the wire and not the driver sets it. Pins over 54 ps get a buffer of
+# their own placed at their centre, which adds about 10 ps of clock delay to them; setup and
+# hold are repaired after it. A memory that gets one needs one delay buffer fewer.
+set clock_slew_limit 54.0
+set slew_misses [clock_slew_misses $clock_slew_limit]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+dict for {net entries} $slew_misses {
+  foreach entry $entries {
+    puts [format "Clock slew %s: %.1f ps at TT on net %s" [get_full_name [lindex $entry 0]] [lindex $entry 1] $net]
+  }
+}
+puts "Clock pins over $clock_slew_limit ps at TT: [llength [concat {*}[dict values $slew_misses]]] on [dict size $slew_misses] nets"
+
 if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrical == 0
-    && ![dict size $early_memories]} {
+    && ![dict size $early_memories] && ![dict size $slew_misses]} {
   puts "Nothing to repair."
 } else {
   set before [net_pins]
@@ -77,6 +130,27 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  dict for {net entries} $slew_misses {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $entries {
+      set pin [lindex $entry 0]
+      lappend pins $pin
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set cell [get_full_name [$pin instance]]
+      if {[dict exists $early_memories $cell]} {
+        dict set early_memories $cell [list $pin [expr {[lindex [dict get $early_memories $cell] 1] - 1}]]
+      }
+    }
+    set count [llength $pins]
+    set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+    set buffer [expr {$count <= 4 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+    puts "Clock slew buffer $buffer for $count pins of $net at $location"
+    insert_buffer -buffer_cell $buffer -load_pins $pins -location $location -buffer_name clock_slew
+  }
   dict for {memory entry} $early_memories {
     lassign $entry pin count
     puts "Memory clock $memory: $count buffers"

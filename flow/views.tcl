@@ -24,13 +24,18 @@ read_db $build/final.odb
 
 # Parasitics
 # Extraction drops the router's patches from the database, which is therefore not written
-# again here.
+# again here. The SDC sets output loads, and a load set after the parasitics is timed
+# wrongly until they are read again, so the extracted SPEF is written, the SDC read, and
+# the SPEF read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $views/skip_engine_$corner.spef
+write_spef $spef
 set ::clock_tree_built 1
 set ::timing_view 1
 source constraints/func.sdc
 set_propagated_clock [all_clocks]
+read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -38,9 +43,13 @@ report_worst_slack -min
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name skip_engine_$corner $views/skip_engine_$corner.lib
 if {$corner eq "typical"} {
-  write_spef $views/skip_engine.spef
   write_sdc -no_timestamp $views/skip_engine.sdc
   write_abstract_lef -bloat_occupied_layers $views/skip_engine.lef
   write_verilog $views/skip_engine.v
+}
+if {$corner eq "typical"} {
+  file rename -force $spef $views/skip_engine.spef
+} else {
+  file delete $spef
 }
 puts "Views for $corner in $views"
