@@ -24,6 +24,7 @@ foreach {corner tag} {slow SS fast FF typical TT} {
   }
 }
 source flow/reports.tcl
+source flow/clock_balance.tcl
 read_db $build/5_2_detail_route.odb
 set ::clock_tree_built 1
 source constraints/func.sdc
@@ -120,8 +121,35 @@ dict for {net entries} $slew_misses {
 }
 puts "Clock pins over $clock_slew_limit ps at TT: [llength [concat {*}[dict values $slew_misses]]] on [dict size $slew_misses] nets"
 
+# Port registers on the extracted wires. Sign-off holds them within 5% of the period
+# (46.875 ps) of the mean at every corner; the stages before balance them on estimated
+# wires, and routing moved the memory clocks of the first full pass by up to 22 ps. A port
+# register more than 40 ps off at any corner is moved here, unless it already got a clock
+# slew buffer: a late one one level up its branch (a leaf buffer left with no sink goes),
+# an early one behind delay buffers of about 15 ps.
+set port_limit 40.0
+report_port_registers clk $port_limit
+set slew_pins {}
+foreach entry [concat {*}[dict values $slew_misses]] {
+  dict set slew_pins [get_full_name [lindex $entry 0]] 1
+}
+set port_pins [port_register_pins]
+set port_moves {}
+dict for {cell corners} [port_register_offsets clk] {
+  set far 0.0
+  dict for {corner offset} $corners {
+    if {abs($offset) > abs($far)} {
+      set far $offset
+    }
+  }
+  set pin [dict get $port_pins $cell]
+  if {abs($far) > $port_limit && ![dict exists $slew_pins [get_full_name $pin]]} {
+    dict set port_moves $cell [list $pin $far]
+  }
+}
+
 if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrical == 0
-    && ![dict size $early_memories] && ![dict size $slew_misses]} {
+    && ![dict size $early_memories] && ![dict size $slew_misses] && ![dict size $port_moves]} {
   puts "Nothing to repair."
 } else {
   set before [net_pins]
@@ -158,11 +186,30 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] -buffer_name clock_delay
     }
   }
+  dict for {cell entry} $port_moves {
+    lassign $entry pin offset
+    if {$offset > 0} {
+      if {[::clock_balance::move_up $pin]} {
+        puts [format "Port register %s at %+.1f ps: one level up" $cell $offset]
+      } else {
+        puts [format "Port register %s at %+.1f ps: left, no buffer above it" $cell $offset]
+      }
+    } else {
+      set count [expr {max(1, round((-$offset - 25.0) / 15.0))}]
+      puts [format "Port register %s at %+.1f ps: %d buffers" $cell $offset $count]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -buffer_name clock_delay
+      }
+    }
+  }
   repair_design -slew_margin 10
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
+
+  # Leaf buffers that a move left with no sink, removed after the last new net (EST-0104)
+  ::clock_balance::remove_orphans
 
   # Only new and resized cells move in legalization, so that few routed nets change.
   set locked {}
