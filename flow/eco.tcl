@@ -241,7 +241,37 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
   puts "Nets with changed pins, rerouted: $changed"
   global_route -end_incremental
   global_connect
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231) on a net that the ECO
+  # did not touch; that net then loses its wires too and the router runs again, at most
+  # three times. The error's text is only in the stage's log.
+  set log $build/logs/5_3_eco.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1} message]} {
+      break
+    }
+    set pins {}
+    if {[file exists $log]} {
+      set channel [open $log]
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+      close $channel
+    }
+    if {$attempt > 3 || ![llength $pins]} {
+      error "detailed_route stopped: $message"
+    }
+    set pin [lindex $pins end]
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "detailed_route stopped on $pin, which is not a connected pin: $message"
+    }
+    set net [$iterm getNet]
+    puts "Router stopped on $pin (DRT-1231): net [$net getName] loses its wires, attempt $attempt"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   if {![design_is_routed]} {
     utl::error FLW 61 "Some nets are not routed after the ECO."
   }
