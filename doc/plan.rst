@@ -212,9 +212,19 @@ and ``flow/clock_balance.tcl``), measured at the slow corner:
   where the leaf buffer's registers are off as a whole, that buffer's input.
 
 Global routing repeats the last two steps on its own parasitics, since routes
-move arrivals by up to 10 ps. ``scripts/clock_report.tcl`` reports insertion
-delay, spread, the memory clocks and the port registers on the final
-database, and fails on any of them more than 30 ps from the mean.
+move arrivals by up to 10 ps. After detailed routing, the ECO stage
+(``flow/eco.tcl``) reads the extracted wires at the slow, fast and typical
+corners and, before it repairs slew, setup and hold, gives each memory more
+than 15 ps early delay buffers, gives each group of clock pins whose slew at
+the typical corner is over 54 ps (sign-off's limit is 60 ps) a buffer at its
+centre, and moves each port register more than 40 ps off the mean (the
+sign-off limit is 5% of the period, 46.875 ps). On the third pass the clock
+pins over 54 ps were two memory clock pins 30 and 52 um from their delay
+buffers and two registers 36 um from their leaf buffer; the wire, not the
+driver, sets their slew, which is nearly equal at all three corners.
+``scripts/clock_report.tcl`` reports insertion delay, spread, the memory
+clocks and the port registers on the final database, and fails on a memory
+more than 30 ps, or a port register more than 46.875 ps, from the mean.
 
 Floorplan
 ---------
