@@ -154,8 +154,10 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
 } else {
   set before [net_pins]
   set masters {}
+  set before_places {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set before_places [$inst getName] [$inst getLocation]
   }
   global_route -start_incremental
   dict for {net entries} $slew_misses {
@@ -239,37 +241,86 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
     }
   }
   puts "Nets with changed pins, rerouted: $changed"
+
+  # Unchanged cells in the same row as a new or moved cell and within 1 um of it keep
+  # routed pin accesses that the new neighbour can block: in run R3 the router stopped
+  # four times on such pins (DRT-1231), three times at its start and once in its third
+  # iteration, which ended the stage. Their nets lose their wires too.
+  set block [ord::get_db_block]
+  set reach [expr {1 * $dbu}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set moved_boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+        || [dict get $before_places $name] ne [$inst getLocation]} {
+      set box [$inst getBBox]
+      lappend moved_boxes [list [$box yMin] [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+    }
+  }
+  set freed 0
+  foreach entry $moved_boxes {
+    lassign $entry y low high
+    if {![dict exists $rows $y]} continue
+    foreach other [dict get $rows $y] {
+      lassign $other x0 x1 inst
+      if {$x1 < $low || $x0 > $high} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr freed
+        }
+      }
+    }
+  }
+  puts "Nets of neighbouring cells, rerouted: $freed"
   global_route -end_incremental
   global_connect
-  # The router can stop on a pin without an access point (DRT-1231) on a net that the ECO
-  # did not touch; that net then loses its wires too and the router runs again, at most
-  # three times. The error's text is only in the stage's log.
+  # The router can stop on pins without an access point (DRT-1231) on nets that the ECO
+  # did not touch; those nets then lose their wires too and the router runs again, at most
+  # three times. The error's text is only in the stage's log, which is read from where the
+  # last attempt began. (Run R3 freed one net an attempt and needed four attempts for three
+  # pins.)
   set log $build/logs/5_3_eco.log
   for {set attempt 1} {1} {incr attempt} {
+    set start [expr {[file exists $log] ? [file size $log] : 0}]
     if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1} message]} {
       break
     }
     set pins {}
     if {[file exists $log]} {
       set channel [open $log]
-      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+      seek $channel $start
+      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]] {
+        lappend pins $pin
+      }
       close $channel
     }
     if {$attempt > 3 || ![llength $pins]} {
       error "detailed_route stopped: $message"
     }
-    set pin [lindex $pins end]
-    set iterm [[ord::get_db_block] findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "detailed_route stopped on $pin, which is not a connected pin: $message"
-    }
-    set net [$iterm getNet]
-    puts "Router stopped on $pin (DRT-1231): net [$net getName] loses its wires, attempt $attempt"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach pin [lsort -unique $pins] {
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed_route stopped on $pin, which is not a connected pin: $message"
+      }
+      set net [$iterm getNet]
+      puts "Router stopped on $pin (DRT-1231): net [$net getName] loses its wires, attempt $attempt"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   if {![design_is_routed]} {
