@@ -19,11 +19,11 @@ R1    51f6e7d   GDS, sign-off   -12.8     -131.2      -7.7 (FF) 0        0     2
 C2    0611669   clock repair    +7.1      0           +6.0 (FF) not run  --    23,141     --      balancing, scan in leaf order
 R2    abe6bcf   global route    -1.7      -1.7        +4.8 (FF) 0        --    23,230     --      C2's stages; routing stopped
 P5    bd17ad6   detailed place  +3.9      0           +11.9     not run  --    22,133     60,903  packed register arrays; make ci
-R3    bd17ad6   global route    +3.0      0           +5.0 (FF) 0        --    23,272     --      P5 placement; 1,218 hold buffers
+R3    bd17ad6   GDS, sign-off   -37.8     -709        -8.0 (FF) 0        0     23,272     72,332  no ECO (its router stopped); FAIL
 ===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
 
 Cells are synthesized cells for P1 and placed cells (taps left out) for P2
-and later runs. R1's timing is the sign-off run's, on extracted parasitics
+and later runs. R1's and R3's timing is the sign-off run's, on extracted parasitics
 (setup at SS, hold at FF, both modes); its DRC column counts markers beyond
 the stock blocks' rules. C1 times setup at SS and hold at FF with the clock propagated
 and global-route parasitics. P3 is the clean-clone run of ``make ci``; the same netlist placed
