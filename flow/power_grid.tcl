@@ -31,8 +31,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Memory grids
 # The memories have their supply on M4 across their width, which the core M5 straps cross.
+# The grid's halo is 2.1 um, not the 2.16 um of the rows' cut: with 2.16 its edge above
+# the lower row of window banks fell on the VSS rail at y = 86.4 um, the first row's lower
+# rail, and pdngen left that rail without via stacks for 43.2 um (run R3: 2.51% static drop
+# there). With 2.1 every rail has a via stack at each M5 strap, 5.4 um apart at most.
 define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeram7_2048x39} \
-  -halo {2.16 2.16 2.16 2.16}
+  -halo {2.1 2.1 2.1 2.1}
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
