@@ -274,9 +274,13 @@ VDD and VSS run as M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um
 pitch, M7 straps at 10.8 um, and M8 and M9 straps at 21.6 um, which are the
 block's supply pins for the top level. The memories join the grid from their
 M4 pins through M5. Rails stop at the keep-out, because its rows are cut, and
-nothing else on M1 to M4 enters it. The vias between M6 and M7 and between M8
+nothing else on M1 to M4 enters it. The memories' own grid has a halo of
+2.1 um, a little less than the rows' cut of 2.16 um: with 2.16 its edge fell
+on the VSS rail above the lower row of window banks, which then had no via
+stack for 43.2 um and dropped 2.51% in run R3. The vias between M6 and M7 and between M8
 and M9 are placed at a cut pitch of 78 and 114 nm, which the rule deck needs.
 The limit on static drop is 2% for each rail, to be shared with the top
 level's own drop. Fed over the block's M9 pins at the workload's power, the
-block's own drop is 1.15% (8.1 mV, sign-off run of R1), and the rule deck
-finds nothing in the grid beyond the stock blocks' rules.
+block's own drop is 1.15% (8.1 mV, sign-off run of R1); R3 read 1.16% on
+VDD and 2.51% on VSS, on the rail without via stacks. The rule deck finds
+nothing in the grid beyond the stock blocks' rules.

@@ -111,8 +111,11 @@ list: slack, electrical and record.
   window banks. The M5 straps at x = 61.8 and 67.2 um have via stacks down
   to each rail above it, but none to this one, which is fed from afar; three
   BUFx12 clock delay buffers of the macro tree sit on it. R1, with the same
-  grid, read 1.15%. This needs a change in the power grid stage, and so a
-  new pass.
+  grid, read 1.15%. The memory grid's halo of 2.16 um ended exactly on that
+  rail, and pdngen dropped its via stacks; with a halo of 2.1 um (commit
+  ``0580c94``) the power grid stage, run on R3's floorplan, gives it a via
+  stack at each M5 strap, and no rail of 2,379 has more than 5.4 um without
+  one (43.2 um on this rail before). The drop itself waits for a new pass.
 
 The project's own checks on the same layout (``scripts/own_checks.sh``):
 four-state reset, scan flush (8 chains of 1,533 and 1,534 flops, 12,271

@@ -74,7 +74,7 @@ above. R1's picture is `doc/figures/layout_r1.png`.*
 | Keep-out | 20 x 20 um, no cells, no M1 to M4 | no cell and no M1 to M4 shape inside, routed | R3, `scripts/check_floorplan.py` | met |
 | Pins | streams west, decisions east | as specified | R3 | met |
 | Signal and supply layers | signals M2 to M7, supplies to M9 | routing check passes with top layer M7 and supplies M9 | R3 sign-off | met |
-| Static IR drop | 2% per rail | VDD 1.16%, VSS 2.51% (17.6 mV on one rail at y = 86.4 um that has no via stack to the straps); R1 read 1.15% | R3 sign-off | open |
+| Static IR drop | 2% per rail | VDD 1.16%, VSS 2.51% (17.6 mV on one rail at y = 86.4 um that had no via stack to the straps over 43.2 um; the grid is mended in commit `0580c94`, not yet measured); R1 read 1.15% | R3 sign-off | open |
 | DRC, LVS | clean | no marker beyond the stock blocks' rules; LVS passes (memories as black boxes) | R3 sign-off | met |
 | Power | reported | 60.8 mW on the workload, 41.5 mW of it the memories' Liberty power | R3 sign-off | reported |
 
@@ -155,8 +155,10 @@ Open, with the cause of each in `signoff/pending` and runs/:
   not written; the stage now frees more nets before and after such a stop,
   untried. Until a pass gets through it, setup (-37.8 ps), hold (-8.0 ps),
   slew (27 pins) and clock slew at TT (2 pins) stay open.
-- static IR drop on VSS: 2.51% on one rail that lacks via stacks to the M5
-  straps; the power grid stage needs a fix, and then a new pass.
+- static IR drop on VSS: 2.51% on one rail that lacked via stacks to the M5
+  straps, because the memory grid's halo ended on it; the halo is now
+  2.1 um (commit `0580c94`), which gives the rail its via stacks in the grid
+  stage, and the drop waits for a new pass.
 - size: 72,332 placed cells against about 50,000 planned.
 - record: `runs/signoff.csv` is written by the first whole run of a layout
   that has been through the ECO stage.
