@@ -126,3 +126,7 @@ The layout picture ``doc/figures/layout_r3.png`` is drawn from this final
 database. Most logic stands west of the middle, between and around the
 window banks; the strip between it and the context memories on the east
 edge holds few cells.
+
+``make ci`` on a clean clone of commit ``0580c94`` (the new memory grid
+halo) passes: placement gives the same 60,903 cells, WNS +3.85 ps, TNS 0 and
+hold +11.89 ps as run P5, and the floorplan check passes 7 of 7.
