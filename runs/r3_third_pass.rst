@@ -130,3 +130,11 @@ edge holds few cells.
 ``make ci`` on a clean clone of commit ``0580c94`` (the new memory grid
 halo) passes: placement gives the same 60,903 cells, WNS +3.85 ps, TNS 0 and
 hold +11.89 ps as run P5, and the floorplan check passes 7 of 7.
+
+Run R4 (commit ``0580c94``, the memory grid halo of 2.1 um) was started with
+``make global_route THREADS=8`` in the project's build folder: placement as
+P5; clock tree registers 401 to 537 ps at SS; 1,218 hold buffers in the
+clock repair; at global route setup +3.54 ps, TNS 0, hold +5.02 ps, no
+overflow (usage 19.2%), 23,255 um2, memories -12.9 to +7.1 ps and port
+registers -20.8 to +25.9 ps of the mean. Its detailed routing, ECO and
+sign-off were not started in this session.
