@@ -25,8 +25,11 @@ on the pending list: slack (setup -37.8 ps, hold -8.0 ps), electrical (27
 slew pins) and record. The ECO's repair had fixed setup, hold, slew and
 clock slew on the same extraction before its router stopped. The ECO stage
 now frees the nets that such a stop names and those of a moved cell's
-neighbours (commit `58d3a0f`), which has not yet been through a route. The
-first full pass (run R1, commit `51f6e7d`) is described in runs/.
+neighbours (commit `58d3a0f`), which has not yet been through a route. Run R4, with the
+mended power grid (commit `0580c94`), reached global routing: setup
++3.5 ps, hold +5.0 ps, no overflow, port registers within 25.9 ps and
+memories within 12.9 ps of the mean. The first full pass (run R1, commit
+`51f6e7d`) is described in runs/.
 
 RTL freeze: the RTL was frozen at commit `0988112`, with the outline that
 54% starting utilization gave: die 234.468 x 180.360 um, 42,288.6 um2 (core
