@@ -287,9 +287,9 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
   global_connect
   # The router can stop on pins without an access point (DRT-1231) on nets that the ECO
   # did not touch; those nets then lose their wires too and the router runs again, at most
-  # three times. The error's text is only in the stage's log, which is read from where the
+  # five times. The error's text is only in the stage's log, which is read from where the
   # last attempt began. (Run R3 freed one net an attempt and needed four attempts for three
-  # pins.)
+  # pins; an attempt that stops at the router's start costs about 13 minutes.)
   set log $build/logs/5_3_eco.log
   for {set attempt 1} {1} {incr attempt} {
     set start [expr {[file exists $log] ? [file size $log] : 0}]
@@ -305,7 +305,7 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
       }
       close $channel
     }
-    if {$attempt > 3 || ![llength $pins]} {
+    if {$attempt > 5 || ![llength $pins]} {
       error "detailed_route stopped: $message"
     }
     foreach pin [lsort -unique $pins] {
