@@ -178,6 +178,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	fi
 	$(call run_stage,5_3_eco,eco)
 	@grep -E "^(setup|Nothing|Nets with|Design area)" $(BUILD)/logs/5_3_eco.log
+	@{ grep -E "Number of violations" $(BUILD)/logs/5_3_eco.log || echo "No rerouting"; } | tail -1
 
 $(BUILD)/stamps/finish: $(BUILD)/5_3_eco.odb flow/finish.tcl FORCE
 	$(call write_stamp)

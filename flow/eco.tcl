@@ -2,9 +2,10 @@
 #
 # Reads the routed database with its extracted parasitics at the slow, fast and typical
 # corners and repairs what is left: clock pins over the clock slew target, early memory
-# clocks, slew and capacitance, setup, and hold with scan_en free. Each net whose pins
-# changed or moved loses its wires, and only those nets are routed again. With nothing to
-# repair the database passes through unchanged.
+# clocks, slew and capacitance, setup, and hold with scan_en free. New and resized cells
+# are legalized with every other cell held, the changed nets get new guides, and every
+# signal net is then routed again from its guides. With nothing to repair the database
+# passes through unchanged.
 #
 # The stages before this one time the slow and fast corners (flow/corners.tcl). Sign-off
 # judges clock slew at the typical corner, so this stage loads that corner too; the
@@ -242,52 +243,29 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
   }
   puts "Nets with changed pins, rerouted: $changed"
 
-  # Unchanged cells in the same row as a new or moved cell and within 1 um of it keep
-  # routed pin accesses that the new neighbour can block: in run R3 the router stopped
-  # four times on such pins (DRT-1231), three times at its start and once in its third
-  # iteration, which ended the stage. Their nets lose their wires too.
+  # Every other signal net loses its wires too, and the router starts again from the global
+  # route's guides, with its whole schedule of iterations. Run R5 rerouted only the changed
+  # nets and those of the new cells' neighbours (3,620 nets) among the routed wires: the
+  # router's first four iterations took 2,382, 2,141 and 1,154 violations to 1,144, and its
+  # later iterations, which work only where markers stand, left 1,144 (502 of them against
+  # the supply rails on M1 and M2) after 64 iterations and 2 h 31 min. The full detailed
+  # route of the same layout reached none in 1 h 52 min, as it did in run R3.
   set block [ord::get_db_block]
-  set reach [expr {1 * $dbu}]
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set moved_boxes {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "FIRM"} continue
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
-        || [dict get $before_places $name] ne [$inst getLocation]} {
-      set box [$inst getBBox]
-      lappend moved_boxes [list [$box yMin] [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-    }
-  }
   set freed 0
-  foreach entry $moved_boxes {
-    lassign $entry y low high
-    if {![dict exists $rows $y]} continue
-    foreach other [dict get $rows $y] {
-      lassign $other x0 x1 inst
-      if {$x1 < $low || $x0 > $high} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr freed
-        }
-      }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
     }
   }
-  puts "Nets of neighbouring cells, rerouted: $freed"
+  puts "Other nets, rerouted from their guides: $freed"
   global_route -end_incremental
   global_connect
-  # The router can stop on pins without an access point (DRT-1231) on nets that the ECO
-  # did not touch; those nets then lose their wires too and the router runs again, at most
-  # five times. The error's text is only in the stage's log, which is read from where the
+  # The router can stop on pins without an access point (DRT-1231), as it did in runs R3
+  # and R5 on nets that the ECO had not touched; the nets of the pins it names then lose
+  # the wires it had written and the router runs again, at most five times. The error's text is only in the stage's log, which is read from where the
   # last attempt began. (Run R3 freed one net an attempt and needed four attempts for three
   # pins; an attempt that stops at the router's start costs about 13 minutes.)
   set log $build/logs/5_3_eco.log
