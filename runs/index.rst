@@ -21,6 +21,7 @@ R2    abe6bcf   global route    -1.7      -1.7        +4.8 (FF) 0        --    2
 P5    bd17ad6   detailed place  +3.9      0           +11.9     not run  --    22,133     60,903  packed register arrays; make ci
 R3    bd17ad6   GDS, sign-off   -37.8     -709        -8.0 (FF) 0        0     23,272     72,332  no ECO (its router stopped); FAIL
 R4    0580c94   global route    +3.5      0           +5.0 (FF) 0        --    23,255     --      memory grid halo 2.1 um; P5 placement
+R5    934082f   GDS, sign-off   -2.9      -2.9        -5.8 (FF) 0        0     23,284     72,491  empty build folder; ECO router left 1,144 violations; FAIL
 ===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
 
 Cells are synthesized cells for P1 and placed cells (taps left out) for P2

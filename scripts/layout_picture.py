@@ -1,5 +1,8 @@
 # Layout picture for the README: flops coloured by unit, other cells grey, macros and keep-out outlined
-# Usage: $PYTHON_EXE scripts/layout_picture.py BOXES.txt OUT.png (boxes from scripts/dump_placement.tcl)
+# Usage: $PYTHON_EXE scripts/layout_picture.py BOXES.txt OUT.png [ROUTER_DRC.rpt]
+# (boxes from scripts/dump_placement.tcl; the detailed router's -output_drc report, if given,
+# marks each violation with a 2 um square)
+import re
 import sys
 
 import klayout.db as db
@@ -38,6 +41,16 @@ with open(boxes_path) as handle:
             name = kind
         top.shapes(layer_for(name)).insert(box)
 
+if len(sys.argv) > 3:
+    pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    with open(sys.argv[3]) as handle:
+        found = pattern.findall(handle.read())
+    if not found:
+        sys.exit(f"no violation boxes in {sys.argv[3]}")
+    for x0, y0, x1, y1 in found:
+        x, y = (float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2
+        top.shapes(layer_for("marker")).insert(db.DBox(x - 1, y - 1, x + 1, y + 1))
+
 view = lay.LayoutView()
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
@@ -45,7 +58,7 @@ view.cellview(index).cell_name = "skip_engine"
 
 styles = {
     "die": (0x000000, 1, False), "keepout": (0xd62728, 5, True), "macro": (0x404040, 5, True),
-    "tap": (0xdddddd, 0, False), "other": (0xc8c8c8, 0, False),
+    "tap": (0xdddddd, 0, False), "other": (0xc8c8c8, 0, False), "marker": (0xffff00, 0, False),
 }
 for name, layer in layers.items():
     props = lay.LayerPropertiesNode()

@@ -9,27 +9,25 @@ accumulates energy minus lambda times rate into the 8x8 margin. It is flat on
 ASAP7 at 1.0667 GHz (937.5 ps) at SS, with ten SRAM macros, and is hardened
 once and placed four times.
 
-**Status: not signed off.** The figures below come from run R3 (RTL of
-commit `bd17ad6`, flow through detailed routing as of commit `18cb072`),
-unless a row names another run. R3 was routed clean (0 router violations,
-0 antenna violations), but its ECO stage stopped in rerouting (the router
-found a pin without an access point, DRT-1231, past the stage's retries)
-and wrote no database. So the whole `signoff` run was made on R3's layout
-without the ECO (fill and GDS added in a scratch folder, not recorded; see
-runs/r3_third_pass.rst and runs/r3_signoff.txt): **SIGNOFF FAIL**, 23
-groups passed, among them structure, equivalence, gate-level simulation,
-DRC, LVS, routing and the port skew that failed in R1; failed: ir (VSS
-2.51% against 2%, one rail without via stacks), clocks (clock slew 69.9 ps
-at TT on 2 pins) and rtl (only two stale pending rows, now removed); open
-on the pending list: slack (setup -37.8 ps, hold -8.0 ps), electrical (27
-slew pins) and record. The ECO's repair had fixed setup, hold, slew and
-clock slew on the same extraction before its router stopped. The ECO stage
-now frees the nets that such a stop names and those of a moved cell's
-neighbours (commit `58d3a0f`), which has not yet been through a route. Run R4, with the
-mended power grid (commit `0580c94`), reached global routing: setup
-+3.5 ps, hold +5.0 ps, no overflow, port registers within 25.9 ps and
-memories within 12.9 ps of the mean. The first full pass (run R1, commit
-`51f6e7d`) is described in runs/.
+**Status: not signed off.** The figures below come from run R5 (RTL of
+commit `bd17ad6`, flow of commit `934082f`) unless a row names another run.
+R5 rebuilt everything in an empty build folder on a new checkout: `make
+final THREADS=8`, then `make signoff RECORD=1 THREADS=8`, with nothing edited
+between them, so it is one `make signoff` from a clean checkout. The
+whole, recorded `signoff` run (runs/r5_fifth_pass.rst, runs/r5_signoff.txt,
+runs/signoff.csv) gives **SIGNOFF FAIL**: 24 groups pass, among them
+structure, rtl, equivalence, gate-level simulation, DRC, LVS, routing,
+grid and power; ir, clocks, electrical and record failed only because their
+pending rows had nothing left to fail (static IR drop, clock slew at TT,
+slew and the record are now met, and the rows are gone); open on the
+pending list: slack, with setup -2.9 ps at SS on one endpoint and hold
+-5.8 ps at FF on three. Beyond what sign-off judges, two misses stand: the
+ECO stage's router left **1,144 violations** (signoff's DRC, on 92 of 456
+windows, did not flag them), and window bank 4's clock is +33.7 ps from
+the registers' mean at SS against the 30 ps limit (the project's clock
+report fails). The ECO stage now routes every net again after its repair
+(commit `0a29072`), which has not yet run. The first full pass (run R1,
+commit `51f6e7d`) and the passes since are described in runs/.
 
 RTL freeze: the RTL was frozen at commit `0988112`, with the outline that
 54% starting utilization gave: die 234.468 x 180.360 um, 42,288.6 um2 (core
@@ -40,46 +38,48 @@ four modules are now declared packed (commit `bd17ad6`; see
 runs/index.rst). On that RTL the `rtl` and `equiv` checks pass on
 a synthesised netlist (7 of 7 and 6 of 6), and design, bench, coverage and
 mutants pass; the change was not proved equal to the old RTL by a tool.
-Run R3 routed it, and the `rtl` check passes on that layout. Synthesis gives
+Runs R3 and R5 routed it, and the `rtl` check passes on both layouts. Synthesis gives
 58,860 cells (58,501 before; the sign-off run counts 58,850); `make ci` on a clean clone of it (run P5) places 60,903 cells at
 11.2% SLVT with WNS +3.9 ps, TNS 0 and hold +11.9 ps, and passes the
 floorplan check 7 of 7. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-![Layout of run R3 without its ECO, flops coloured by unit](doc/figures/layout_r3.png)
+![Layout of run R5 after its ECO, flops coloured by unit, router violations in yellow](doc/figures/layout_r5.png)
 
-*Layout of run R3, routed, before the ECO (fill left out). Flops are
-coloured by unit, other cells grey, on a black ground; the eight window
-banks sit in two rows on the west side with the keep-out (red) between
-them, and the two context memories stand on the east edge. Most logic
-stands west of the middle. Drawn by `scripts/dump_placement.tcl` and
-`scripts/layout_picture.py` from the final database of the sign-off run
-above. R1's picture is `doc/figures/layout_r1.png`.*
+*Layout of run R5, final database after the ECO. Flops are coloured by
+unit, other cells grey, on a black ground; the eight window banks sit in
+two rows on the west side with the keep-out (red) between them, and the
+two context memories stand on the east edge. Each yellow square marks one
+of the 1,144 violations that the ECO stage's router left; they lie where
+the ECO rerouted nets, thickest in the descriptor store (blue, south).
+Drawn by `scripts/dump_placement.tcl` and `scripts/layout_picture.py`
+(with the router's report `5_3_eco_drc.rpt`) from the final database of
+the sign-off run above. R1's and R3's pictures are in `doc/figures/`.*
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | nine bench runs pass on RTL; gatesim 18 of 18 on the synthesised and final netlists; coverage 100% of lines and branches; mutants 100% caught | R3 sign-off | met |
-| RTL to layout | final netlist matches the RTL | rtl (7 proofs) and equiv (6 of 6) pass; 10 of 37,878 compare points rest on random cycles | R3 sign-off | met |
-| Throughput | at most 384 cycles per CTU | 384 (`row_cycles` 23,093 for 60 CTUs) | R3 sign-off | met |
-| Setup, SS, 937.5 ps | slack >= 0, extracted | -37.8 ps, 56 endpoints, without the ECO; +5.8 ps after the ECO's repair, before its rerouting | R3 sign-off; R3 ECO log | open |
-| Hold, all corners, both modes | slack >= 0, extracted | -8.0 ps at FF (72 endpoints), -2.0 ps at SS (one `scan_in` path), without the ECO; +3.0 ps after the ECO's repair | R3 sign-off; R3 ECO log | open |
-| Slew | Liberty's 320 ps | 27 pins up to 390.1 ps without the ECO; none after its repair | R3 sign-off; R3 ECO log | open |
-| Port registers | within 5% of the period of the mean (sign-off) | port skew 32.8 ps (limit 46.9) | R3 sign-off | met |
-| Memory clocks | within 30 ps of the registers' mean | -15.0 to +14.4 ps at SS on the extracted wires | R3, `scripts/clock_report.tcl` | met |
-| Clock slew at TT | at most 60 ps | 69.9 ps on 2 of 12,271 register clock pins; two memory clock pins read 85.2 and 55.0 ps in the ECO stage | R3 sign-off; R3 ECO log | open |
-| Scan shift, 100 MHz | eight chains | eight chains of 1,533 to 1,534 flops, flushed on the final netlist; shift-mode setup +5.5 ns | R3, `scripts/scan_flush.sh` | met |
+| Function | bit-exact against the reference model | nine bench runs pass on RTL; gatesim 18 of 18 on the synthesised and final netlists; coverage 100% of lines and branches; mutants 100% caught | R5 sign-off | met |
+| RTL to layout | final netlist matches the RTL | rtl (7 proofs) and equiv (6 of 6) pass; 10 of 37,878 compare points rest on random cycles | R5 sign-off | met |
+| Throughput | at most 384 cycles per CTU | 384 (`row_cycles` 23,093 for 60 CTUs) | R5 sign-off | met |
+| Setup, SS, 937.5 ps | slack >= 0, extracted | -2.9 ps on 1 of 25,305 endpoints (R3 without an ECO: -37.8 ps) | R5 sign-off | open |
+| Hold, all corners, both modes | slack >= 0, extracted | -5.8 ps at FF on 3 endpoints, the inputs of window bank 4, whose clock is late; +8.4 ps at SS, +7.1 ps at TT | R5 sign-off | open |
+| Slew | Liberty's 320 ps | no pin over (R3: 27) | R5 sign-off | met |
+| Port registers | within 5% of the period of the mean (sign-off) | port skew 26.0 ps (limit 46.9) | R5 sign-off | met |
+| Memory clocks | within 30 ps of the registers' mean | -11.2 to +33.7 ps at SS: window bank 4 is 3.7 ps over, after the ECO's clock slew buffer at its pin | R5, `scripts/clock_report.tcl` | open |
+| Clock slew at TT | at most 60 ps | 53.6 ps worst (R3: 69.9 ps) | R5 sign-off | met |
+| Scan shift, 100 MHz | eight chains | eight chains of 1,533 to 1,534 flops, flushed on the final netlist; shift-mode setup +5.5 ns | R5, `scripts/scan_flush.sh`, sign-off | met |
 | No unknown control output after reset | four-state run | passes | `scripts/xcheck.sh` (Icarus) | met on RTL |
-| Size | about 50,000 placed cells | 58,850 synthesized, 72,332 placed at `KEPT_COEFFS` = 6 | R3 sign-off | over the estimate, see below |
-| SLVT share | at most 32% of cells | 10.4% of 72,332 | R3, `scripts/check_floorplan.py` | met |
-| Outline | 1.3:1, 54% starting utilization | 234.468 x 180.360 um die, 54.0% | R3 | met, frozen |
-| Keep-out | 20 x 20 um, no cells, no M1 to M4 | no cell and no M1 to M4 shape inside, routed | R3, `scripts/check_floorplan.py` | met |
-| Pins | streams west, decisions east | as specified | R3 | met |
-| Signal and supply layers | signals M2 to M7, supplies to M9 | routing check passes with top layer M7 and supplies M9 | R3 sign-off | met |
-| Static IR drop | 2% per rail | VDD 1.16%, VSS 2.51% (17.6 mV on one rail at y = 86.4 um that had no via stack to the straps over 43.2 um; the grid is mended in commit `0580c94`, not yet measured); R1 read 1.15% | R3 sign-off | open |
-| DRC, LVS | clean | no marker beyond the stock blocks' rules; LVS passes (memories as black boxes) | R3 sign-off | met |
-| Power | reported | 60.8 mW on the workload, 41.5 mW of it the memories' Liberty power | R3 sign-off | reported |
+| Size | about 50,000 placed cells | 58,850 synthesized, 72,491 placed at `KEPT_COEFFS` = 6 | R5 sign-off, `flow/finish.tcl` | over the estimate, see below |
+| SLVT share | at most 32% of cells | 10.4% of 72,491 | R5, `scripts/check_floorplan.py` | met |
+| Outline | 1.3:1, 54% starting utilization | 234.468 x 180.360 um die, 54.08% | R5 | met, frozen |
+| Keep-out | 20 x 20 um, no cells, no M1 to M4 | no cell and no M1 to M4 shape inside, routed | R5, `scripts/check_floorplan.py` | met |
+| Pins | streams west, decisions east | as specified | R5 | met |
+| Signal and supply layers | signals M2 to M7, supplies to M9 | routing check passes with top layer M7 and supplies M9 | R5 sign-off | met |
+| Static IR drop | 2% per rail | VDD 1.16%, VSS 1.01% (R3: VSS 2.51%, before the grid's halo of 2.1 um) | R5 sign-off | met |
+| DRC, LVS | clean | sign-off's DRC passes (92 of 456 windows; 51,966 markers under 20 rules that stock blocks break too, not judged); LVS passes (memories as black boxes); but the ECO stage's router reported 1,144 violations in its own check | R5 sign-off; R5 ECO log | open |
+| Power | reported | 60.7 mW on the workload, 41.5 mW of it the memories' Liberty power | R5 sign-off | reported |
 
 The size estimate of 50,000 cells is missed at the smallest `KEPT_COEFFS` the
 architecture accepts (6). About 12,300 flops hold the vector store, the
@@ -87,11 +87,11 @@ per-QP skip offsets, the fill buffer and the FIFOs, which the plan makes
 registers; at six coefficients `KEPT_COEFFS` is the nearest the design can
 come.
 
-The project's own checks on R3's layout without its ECO
-(`scripts/own_checks.sh`): four-state reset check, scan flush of all eight
-chains, margin loop, the floorplan check (7 of 7, with the routed keep-out)
-and the clock report (memories within 30 ps, port registers within
-46.875 ps of the mean at both corners) pass.
+The project's own checks on R5's final layout (`scripts/own_checks.sh`):
+the four-state reset check, the scan flush of all eight chains, the margin
+loop and the floorplan check (7 of 7, with the routed keep-out) pass; the
+clock report fails, with window bank 4's clock at +33.7 ps from the
+registers' mean at SS (limit 30 ps).
 
 ## What is here
 
@@ -147,24 +147,31 @@ database, where bank 1 stood at -32.9 ps).
 
 ## Closed and open
 
-Closed, on R3's layout without its ECO: the function (RTL, synthesised and
-final netlists), RTL to layout (rtl and equiv), throughput, structure, DRC,
-LVS, routing, the port registers' clock skew, the memory clocks, the
-floorplan, pin and layer targets, the outline (frozen with the RTL).
+Figures from run R5 (flow of commit `934082f`); later commits change the
+ECO stage and the docs only.
+
+Closed, on R5's layout: the function (RTL, synthesised and final
+netlists), RTL to layout (rtl and equiv), throughput, structure, LVS,
+routing, slew, clock slew at TT, the port registers' clock skew, static IR
+drop on both rails, the floorplan, pin and layer targets, the outline
+(frozen with the RTL), the recorded sign-off run (`runs/signoff.csv`), the
+hand-off views (`make views`, one session a corner) and `make signoff`
+from a clean checkout (run R5).
 
 Open, with the cause of each in `signoff/pending` and runs/:
-- the ECO stage on the routed layout: its repair fixed setup, hold, slew
-  and clock slew, but its router stopped (DRT-1231) and the database was
-  not written; the stage now frees more nets before and after such a stop,
-  untried. Until a pass gets through it, setup (-37.8 ps), hold (-8.0 ps),
-  slew (27 pins) and clock slew at TT (2 pins) stay open.
-- static IR drop on VSS: 2.51% on one rail that lacked via stacks to the M5
-  straps, because the memory grid's halo ended on it; the halo is now
-  2.1 um (commit `0580c94`), which gives the rail its via stacks in the grid
-  stage, and the drop waits for a new pass.
-- size: 72,332 placed cells against about 50,000 planned.
-- record: `runs/signoff.csv` is written by the first whole run of a layout
-  that has been through the ECO stage.
-- the hand-off views (`make views`, run in part on R1's layout: the typical
-  session wrote all its views) and `make signoff` from a clean checkout have
-  not been run in full.
+- the ECO stage's routing: it rerouted 3,620 nets among the routed wires
+  and stopped improving at 1,144 router violations, 502 of them against
+  the supply rails on M1 and M2; it wrote the database with them, and
+  sign-off's DRC, which samples 92 of 456 windows and leaves 20 rules
+  unjudged, did not flag them. The stage now routes every signal net again
+  from its guides after the repair (commit `0a29072`), as the full detailed
+  route did cleanly in R3 and R5, at about 1 h 52 min; not yet run.
+- setup -2.9 ps at SS (one endpoint) and hold -5.8 ps at FF (three
+  endpoints into window bank 4): the rerouting cost the repair's margins of
+  5 and 3 ps.
+- window bank 4's clock: +33.7 ps from the mean at SS (limit 30 ps). The
+  ECO cured its clock pin's slew (85.1 ps at TT, 52 um from its delay
+  buffer) with a buffer at the pin, which added about 39 ps; moving the
+  delay buffer to the pin is the next change to the stage's clock slew
+  repair, not yet made.
+- size: 72,491 placed cells against about 50,000 planned.
