@@ -96,3 +96,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_ctu"
 max = 384
+
+# Outline fixed at RTL freeze: 234.468 x 180.360 um from 54% starting utilization at 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 42289
