@@ -43,7 +43,7 @@ define run_stage
 	echo "$(1): done in $$((SECONDS - start)) s"
 endef
 
-FLOW_TCL = flow/libraries.tcl constraints/func.sdc
+FLOW_TCL = flow/libraries.tcl flow/wire_rc.tcl constraints/func.sdc
 
 # Synthesis
 ORFS_WORK = $(abspath $(BUILD)/orfs)
@@ -136,7 +136,7 @@ clean:
 
 # Clock tree, routing and the final layout
 # These stages time both corners, so they read their own library list.
-ROUTE_TCL = flow/corners.tcl flow/reports.tcl flow/clock_balance.tcl constraints/func.sdc
+ROUTE_TCL = flow/corners.tcl flow/reports.tcl flow/clock_balance.tcl flow/wire_rc.tcl constraints/func.sdc
 
 $(BUILD)/stamps/clock_tree: $(BUILD)/3_3_place.odb flow/clock_tree.tcl flow/scan_restitch.tcl $(ROUTE_TCL) FORCE
 	$(call write_stamp,$(DONT_USE_CELLS))
@@ -164,8 +164,7 @@ $(BUILD)/stamps/detail_route: $(BUILD)/5_1_global_route.odb flow/detail_route.tc
 
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/stamps/detail_route
 	$(call run_stage,5_2_detail_route,detail_route)
-	@grep -E "Number of violations" $(BUILD)/logs/5_2_detail_route.log | tail -1
-	@grep -E "^(Antenna|Design area)" $(BUILD)/logs/5_2_detail_route.log
+	@grep -E "^(Router violations|Antenna|Design area)" $(BUILD)/logs/5_2_detail_route.log
 
 $(BUILD)/stamps/eco: $(BUILD)/5_2_detail_route.odb flow/extract.tcl flow/eco.tcl $(ROUTE_TCL) FORCE
 	$(call write_stamp,$(DONT_USE_CELLS))
@@ -177,8 +176,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	  tail -20 $(BUILD)/logs/5_3_extract.log; exit 1; \
 	fi
 	$(call run_stage,5_3_eco,eco)
-	@grep -E "^(setup|Nothing|Nets with|Design area)" $(BUILD)/logs/5_3_eco.log
-	@{ grep -E "Number of violations" $(BUILD)/logs/5_3_eco.log || echo "No rerouting"; } | tail -1
+	@grep -E "^(setup|Nothing|Nets with|Neighbours|ECO router|Every signal|Router violations|Design area)" $(BUILD)/logs/5_3_eco.log
 
 $(BUILD)/stamps/finish: $(BUILD)/5_3_eco.odb flow/finish.tcl FORCE
 	$(call write_stamp)
@@ -211,9 +209,32 @@ $(VIEWS)/skip_engine_typical.lib: $(BUILD)/stamps/views
 	  fi; \
 	done
 	cp $(BUILD)/final.gds $(VIEWS)/skip_engine.gds
+	@if ! openroad -python -no_init -threads $(THREADS) -exit scripts/check_abstract.py $(BUILD)/final.odb $(VIEWS)/skip_engine.lef \
+	  > $(BUILD)/logs/7_views_abstract.log 2>&1; then \
+	  tail -30 $(BUILD)/logs/7_views_abstract.log; exit 1; \
+	fi
+	@grep -E "^(Keep-out|Abstract check)" $(BUILD)/logs/7_views_abstract.log
 
-.PHONY: views
+.PHONY: views views-commit integration
 views: $(VIEWS)/skip_engine_typical.lib
+
+# The views that sign-off holds to the committed copies ([[rebuilt]])
+COMMITTED_VIEWS = skip_engine.lef skip_engine_slow.lib skip_engine_typical.lib skip_engine_fast.lib
+views-commit: $(VIEWS)/skip_engine_typical.lib
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+# Four copies at a stand-in top level, from the committed abstract. Outside CI.
+ABSTRACT ?= views/skip_engine.lef
+integration: $(ABSTRACT)
+	@mkdir -p $(BUILD)/integration
+	@echo "integration: log in $(BUILD)/integration/integration.log"
+	@start=$$SECONDS; \
+	if ! ABSTRACT=$(ABSTRACT) $(OPENROAD) scripts/integration.tcl > $(BUILD)/integration/integration.log 2>&1; then \
+	  tail -30 $(BUILD)/integration/integration.log; exit 1; \
+	fi; \
+	echo "integration: done in $$((SECONDS - start)) s"
+	@grep -E "^(Copy|Monitor|Grid|Pins|#macroNoAp|Integration)" $(BUILD)/integration/integration.log
 
 # Sign-off of the finished layout, then the project's own checks. Outside CI; RECORD=1
 # writes the run's figures to runs/signoff.csv.

@@ -3,9 +3,8 @@
 # Reads the routed database with its extracted parasitics at the slow, fast and typical
 # corners and repairs what is left: clock pins over the clock slew target, early memory
 # clocks, slew and capacitance, setup, and hold with scan_en free. New and resized cells
-# are legalized with every other cell held, the changed nets get new guides, and every
-# signal net is then routed again from its guides. With nothing to repair the database
-# passes through unchanged.
+# are legalized with every other cell held, and the nets whose pins changed or moved are
+# routed again. With nothing to repair the database passes through unchanged.
 #
 # The stages before this one time the slow and fast corners (flow/corners.tcl). Sign-off
 # judges clock slew at the typical corner, so this stage loads that corner too; the
@@ -29,7 +28,7 @@ source flow/clock_balance.tcl
 read_db $build/5_2_detail_route.odb
 set ::clock_tree_built 1
 source constraints/func.sdc
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -86,10 +85,10 @@ puts [format "setup %.1f ps, hold %.1f ps (scan_en free), %d slew or capacitance
   [expr {$setup * 1e12}] [expr {$hold * 1e12}] $electrical]
 
 # On the first full pass this extraction gave the same worst setup and hold slack and the
-# same 22 slew misses as the sign-off run. The margins cover the ECO's own rerouting; a hold
-# margin of 8 ps took 1,061 buffers where sign-off saw 20 endpoints miss.
-set setup_margin 5
-set hold_margin 3
+# same 22 slew misses as the sign-off run. The margins cover the ECO's own rerouting: in
+# run R5, repaired to 5 and 3 ps here, sign-off found -2.9 and -5.8 ps.
+set setup_margin 8
+set hold_margin 6
 # Memory clocks on the extracted wires. On the first full pass the context memory farthest
 # from the tree came out 22 ps earlier than global routing had estimated (-39.8 ps against
 # the 30 ps limit), so an early memory gets buffers of about 20 ps in front of its clock pin
@@ -243,63 +242,108 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
   }
   puts "Nets with changed pins, rerouted: $changed"
 
-  # Every other signal net loses its wires too, and the router starts again from the global
-  # route's guides, with its whole schedule of iterations. Run R5 rerouted only the changed
-  # nets and those of the new cells' neighbours (3,620 nets) among the routed wires: the
-  # router's first four iterations took 2,382, 2,141 and 1,154 violations to 1,144, and its
-  # later iterations, which work only where markers stand, left 1,144 (502 of them against
-  # the supply rails on M1 and M2) after 64 iterations and 2 h 31 min. The full detailed
-  # route of the same layout reached none in 1 h 52 min, as it did in run R3.
+  # Unchanged cells in the same row as a new or moved cell and within 1 um of it keep
+  # routed pin accesses that the new neighbour can block (run R3 stopped four times on
+  # such pins with DRT-1231), so their nets lose their wires too.
   set block [ord::get_db_block]
+  set reach [expr {1 * $dbu}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
   set freed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr freed
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $before_places $name] eq [$inst getLocation]} continue
+    set box [$inst getBBox]
+    set low [expr {[$box xMin] - $reach}]
+    set high [expr {[$box xMax] + $reach}]
+    foreach other [dict get $rows [$box yMin]] {
+      lassign $other x0 x1 neighbour
+      if {$x1 < $low || $x0 > $high} continue
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr freed
+        }
+      }
     }
   }
-  puts "Other nets, rerouted from their guides: $freed"
+  puts "Neighbours' nets, rerouted: $freed"
   global_route -end_incremental
   global_connect
+
+  # Routing
   # The router can stop on pins without an access point (DRT-1231), as it did in runs R3
   # and R5 on nets that the ECO had not touched; the nets of the pins it names then lose
-  # the wires it had written and the router runs again, at most five times. The error's text is only in the stage's log, which is read from where the
-  # last attempt began. (Run R3 freed one net an attempt and needed four attempts for three
-  # pins; an attempt that stops at the router's start costs about 13 minutes.)
+  # their wires and the router runs again, at most five times. The error's text is only in
+  # the stage's log, which is read from where the attempt began.
+  proc route_eco {log report end_iteration} {
+    for {set attempt 1} {1} {incr attempt} {
+      set start [expr {[file exists $log] ? [file size $log] : 0}]
+      if {![catch {detailed_route -output_drc $report -droute_end_iter $end_iteration -verbose 1} message]} {
+        return [detailed_route_num_drvs]
+      }
+      set pins {}
+      if {[file exists $log]} {
+        set channel [open $log]
+        seek $channel $start
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]] {
+          lappend pins $pin
+        }
+        close $channel
+      }
+      if {$attempt > 5 || ![llength $pins]} {
+        error "detailed_route stopped: $message"
+      }
+      foreach pin [lsort -unique $pins] {
+        set iterm [[ord::get_db_block] findITerm $pin]
+        if {$iterm eq "NULL"} {
+          set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "detailed_route stopped on $pin, which is not a connected pin: $message"
+        }
+        set net [$iterm getNet]
+        puts "Router stopped on $pin (DRT-1231): net [$net getName] loses its wires, attempt $attempt"
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+
+  # Only the freed nets are routed first. The router's later iterations work only around
+  # its markers, and in run R5 they held 1,144 violations for 60 iterations, so this pass
+  # stops after 16. Where it leaves violations, every signal net loses its wires and the
+  # whole route is run again from the guides, which took 1 h 52 min for the full layout.
   set log $build/logs/5_3_eco.log
-  for {set attempt 1} {1} {incr attempt} {
-    set start [expr {[file exists $log] ? [file size $log] : 0}]
-    if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1} message]} {
-      break
-    }
-    set pins {}
-    if {[file exists $log]} {
-      set channel [open $log]
-      seek $channel $start
-      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]] {
-        lappend pins $pin
-      }
-      close $channel
-    }
-    if {$attempt > 5 || ![llength $pins]} {
-      error "detailed_route stopped: $message"
-    }
-    foreach pin [lsort -unique $pins] {
-      set iterm [[ord::get_db_block] findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
-      }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "detailed_route stopped on $pin, which is not a connected pin: $message"
-      }
-      set net [$iterm getNet]
-      puts "Router stopped on $pin (DRT-1231): net [$net getName] loses its wires, attempt $attempt"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  set violations [route_eco $log $build/reports/5_3_eco_drc_incremental.rpt 16]
+  puts "ECO router, changed nets: $violations violations"
+  if {$violations > 0} {
+    set freed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr freed
       }
     }
+    puts "Every signal net rerouted from its guides: $freed"
+    set violations [route_eco $log $build/reports/5_3_eco_drc.rpt 64]
+    puts "ECO router, every net: $violations violations"
+  }
+  puts "Router violations at the end: $violations"
+  if {$violations > 0} {
+    utl::error FLW 64 "The ECO's routing ended with $violations violations (see 5_3_eco_drc.rpt)."
   }
   if {![design_is_routed]} {
     utl::error FLW 61 "Some nets are not routed after the ECO."
