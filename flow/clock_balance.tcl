@@ -160,6 +160,49 @@ namespace eval clock_balance {
     return $moved
   }
 
+  # A late memory taken one level up is driven by a buffer that can stand far from it: in
+  # runs R3 and R5 bank 4's stood 53 um away, at the die edge, and its clock pin saw 85 ps
+  # of slew at TT after routing. A buffer that drives one memory alone (a buffer that a move
+  # left with no sink does not count) is moved next to that memory's clock pin, outside the
+  # macro, so the long wire is on its input, where the load is one buffer pin. The caller
+  # legalizes.
+  proc place_memory_drivers {{reach 10.0}} {
+    variable orphans
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set moved 0
+    foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
+      set memory [sta::sta_to_db_inst $cell]
+      set iterm [$memory findITerm clk]
+      set drivers {}
+      set loads 0
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend drivers [$other getInst]
+        } elseif {[[$other getInst] getName] ni $orphans} {
+          incr loads
+        }
+      }
+      if {[llength $drivers] != 1 || $loads != 1} continue
+      set buffer [lindex $drivers 0]
+      if {![string match BUF* [[$buffer getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {(abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y)) / double($dbu)}]
+      if {$distance <= $reach} continue
+      set box [$memory getBBox]
+      if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set new_x [expr {[$box xMin] - [[$buffer getMaster] getWidth] - $dbu}]
+      } else {
+        set new_x [expr {[$box xMax] + $dbu}]
+      }
+      $buffer setLocation $new_x [expr {int($pin_y)}]
+      puts [format "Memory clock driver %s moved to %s: was %.1f um from its pin" \
+        [$buffer getName] [$memory getName] $distance]
+      incr moved
+    }
+    return $moved
+  }
+
   # Memories: {name sta_pin}
   proc memory_sinks {} {
     set sinks {}

@@ -2,7 +2,7 @@
 source flow/corners.tcl
 source flow/reports.tcl
 read_db $build/4_1_clock_tree.odb
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]

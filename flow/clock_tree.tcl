@@ -5,7 +5,7 @@ source flow/clock_balance.tcl
 source flow/scan_restitch.tcl
 read_db $build/3_3_place.odb
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
@@ -77,6 +77,10 @@ set group_pins [dict merge $gate_pins $memory_pins]
 
 set limit 15
 set step 20.0
+# Groups left early: the stage-3 window registers launch the window read path
+# (u_window.s3_* to u_window_align.pred, worst class of runs R3 and R5), whose capture
+# registers stand early, while the paths into them have over 400 ps of slack.
+set early_kept {u_window.u_s3_gate.u_icg}
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] name pins means
@@ -102,7 +106,11 @@ for {set round 0} {$round < 4} {incr round} {
     set offset [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e12}]
     set pin [dict get $group_pins $group]
     if {$offset < -$limit} {
-      dict set early $group [list $pin $offset]
+      if {$group in $early_kept} {
+        puts [format "Clock group %s at %+.1f ps: left early" $group $offset]
+      } else {
+        dict set early $group [list $pin $offset]
+      }
     } elseif {$offset > $limit && [::clock_balance::move_up $pin]} {
       puts [format "Clock group %s at %+.1f ps: one level up" $group $offset]
       incr moved
@@ -132,6 +140,7 @@ set ::clock_balance::parasitics -placement
 ::scan_restitch::restitch 8
 ::clock_balance::remove_orphans
 ::scan_restitch::remove_orphans
+::clock_balance::place_memory_drivers
 detailed_placement
 optimize_mirroring
 global_connect

@@ -2,7 +2,7 @@
 source flow/libraries.tcl
 read_db $build/3_2_scan_chains.odb
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 # Scan flops stand in the netlist now, and may be resized like any other cell.
 unset_dont_use [get_lib_cells */SDFH*]

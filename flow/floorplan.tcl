@@ -11,7 +11,7 @@ foreach memory {fakeram_256x64 fakeram7_2048x39} {
 read_verilog $build/1_synth.v
 link_design skip_engine
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set db [ord::get_db]

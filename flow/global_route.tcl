@@ -5,7 +5,7 @@ source flow/clock_balance.tcl
 read_db $build/4_2_clock_repair.odb
 set ::clock_tree_built 1
 source constraints/func.sdc
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
@@ -27,6 +27,7 @@ for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
   set moved [::clock_balance::balance clk [::clock_balance::memory_sinks] 15 20 BUFx12_ASAP7_75t_L 1]
   incr moved [::clock_balance::balance clk [port_register_pins] 25 18 BUFx4_ASAP7_75t_L 1]
+  ::clock_balance::place_memory_drivers
   detailed_placement
   global_route -end_incremental
   if {!$moved} break
@@ -48,10 +49,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
 # As after the tree, hold is repaired with scan_en free for the shift paths.
+# The margins are the 95th percentile of the estimate's optimism over the worst 200
+# endpoints of run R5's extraction (run C3): the estimate cannot know the detailed
+# router's detours, so endpoints repaired to 3 and 5 ps came out 38 and 16 ps worse.
+set setup_margin 27
+set hold_margin 13
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 3 -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
@@ -59,9 +65,9 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 3 -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
