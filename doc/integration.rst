@@ -10,16 +10,86 @@ Placement
 ---------
 
 The block is a rectangle of 234.468 x 180.360 um (42,288.6 um2), fixed at
-RTL freeze. It may be placed in any of the
-orientations R0, MX, MY and R180, never rotated by 90 degrees, because the
-process allows gates and memories in one direction only. A copy that is
-mirrored must still land on the placement grid, so place it with
-``place_macro`` on track.
+RTL freeze. It may be placed as R0 or MY. It is never rotated by 90 degrees,
+because the process allows gates and memories in one direction only. MX and
+R180 are not allowed either, because a mirror in y cannot put the west pins
+(M4) and the east pins (M6) on the platform's tracks at the same time. The M4
+tracks lie 0.012 um past multiples of 0.048 um and the M6 tracks 0.016 um
+past multiples of 0.064 um, and no origin brings the mirrored pins of both
+layers onto them. ``place_macro`` stops with MPL-0005 on such a copy (run I1).
+
+Legal origins
+~~~~~~~~~~~~~
+
+Every copy is placed with ``place_macro`` at an origin (the lower left corner
+of its outline) that is already legal, so that the tool does not move it. A
+legal origin keeps the copy on the site grid, puts every signal pin on a
+track of its layer, and lays the copy's supply straps between those of the
+top grid. The steps below assume that the top's rows start on a multiple of
+the site (0.054 x 0.270 um) and that the top uses the platform's tracks.
+
+=============================== ============== ================== ============
+Rule                            x of R0 origin x of MY origin     y of origin
+=============================== ============== ================== ============
+Site, 0.054 x 0.270 um          0.054 k        0.054 k            0.270 k
+Clock pin, M5 tracks of 0.048   0.048 k        0.036 + 0.048 k    --
+West pins, M4 tracks of 0.048   --             --                 0.048 k
+East pins, M6 tracks of 0.064   --             --                 0.064 k
+All of these                    0.432 k        0.324 + 0.432 k    8.64 k
+=============================== ============== ================== ============
+
+The clock pin's centre is 145.356 um from the block's west edge, on an M5
+track of the block. In an R0 copy it stays on a track for any origin on a
+multiple of 0.048 um. In an MY copy it lies 89.112 um from the origin, which
+needs the origin 0.036 um past a multiple of 0.048 um.
+
+The supply straps set the coarser step. The block's VSS and VDD straps on M8
+and M9 come in pairs (1.6 um wide, 0.4 um apart) every 21.6 um, and in an R0
+copy each pair is centred 5.16 um from the origin in x and in y. An MY copy
+has its M9 pairs 5.16 um from its east edge (229.308 um from its origin) and
+with VDD and VSS in the opposite order. The top grid uses the same widths
+and pitch, with its pairs midway between the block's, and joins the block's
+straps with V8 vias where its M9 straps cross the block's M8 straps and its
+M8 straps pass under the block's M9 straps. A top strap laid on a block strap
+is cut around it by pdngen, and since an MY copy reverses the order of the
+nets, no one top grid could lie on the straps of both orientations anyway.
+
+With an R0 copy at (x, y), the top's pairs are centred at x + 15.96 um and
+y + 15.96 um, give or take multiples of 21.6 um. Copies of one orientation
+therefore repeat at 21.6 um in x and 43.2 um in y (the first multiple of
+8.64 um that is also one of 21.6 um). An MY copy in
+the same row as an R0 copy at x goes at x + 13.284 um plus a multiple of
+21.6 um. The exact middle would be at 13.452 um, which is off the MY grid of
+0.432 um, so its pairs sit 0.168 um west of the middle with 7 um clear on
+each side. In the trial of run I1 the top grid's first VSS straps were at x =
+14.96 um and y = 19.28 um, with copies at (21.600, 25.920) and (21.600,
+241.920) as R0 and at (294.084, 25.920) and (294.084, 241.920) as MY.
+
+Monitor and keep-out
+~~~~~~~~~~~~~~~~~~~~
 
 The chip's thermal and process monitor goes over the block's keep-out, a
-20 x 20 um square centred 40% of the width from the west edge and 55% of the
-height from the south edge. The block has no cells there and no wires on M1
-to M4, so the top level may route M1 to M4 into it for the monitor.
+20 x 20 um square centred 40% of the width from the block's west edge and
+55% of the height from its south edge. The monitor is an instance of its own
+that lies wholly inside the copy's outline, so the two instances overlap. We
+place it with ``place_macro -allow_overlap``, and ``check_placement``
+accepts the overlap. The block has no cells in the keep-out and no wires on
+M1 to M4, and its abstract leaves the keep-out open on M1 to M4 and the layers
+below them, so the monitor may use M1 to M4 there. M5 to M7 stay obstructed
+over it, and the block's M8 and M9 straps cross it.
+
+=========== ========================================= ===========================
+Orientation Keep-out from the copy's origin (um)      Centre
+=========== ========================================= ===========================
+R0          x 83.787 to 103.787, y 89.198 to 109.198  40% of width, 55% of height
+MY          x 130.681 to 150.681, y 89.198 to 109.198 60% of width, 55% of height
+=========== ========================================= ===========================
+
+Note that the keep-out is closed on every side: the abstract obstructs M1 to
+M4 all around it and M5 to M7 above it, so a top-level wire cannot reach the
+monitor from outside the block. In run I1, one net from the die edge to a pin
+of a monitor stand-in was left with 133 overflows on M3 and M4 by the global
+router. A way in for the monitor's wires is still to be found.
 
 Pins
 ----
@@ -38,16 +108,19 @@ Group            Edge    Notes
 ``clk``          south   middle of the logic region
 ================ ======= ================================================
 
-Signal pins are on M4 at the die edge. The block routes signals on M2 to M7
-only, so the top level owns M8 and M9 above it.
+Signal pins are at the die edge, on M4 on the west edge, on M6 on the east
+edge and on M5 for ``clk``. The block routes signals on M2 to M7 only, so the
+top level owns M8 and M9 above it.
 
 Supplies
 --------
 
 VDD and VSS are block pins on the M8 and M9 straps (21.6 um pitch). The top
-level joins them from its own M8 and M9 grid over the whole block. The static
-drop limit of 2% for each rail is shared between the block and the top level,
-since the drops add. The block's own share, fed ideally over its 11 M9 pin
+level joins them from its own M8 and M9 grid over the whole block, laid as in
+Legal origins above. The abstract has no obstruction on M8 and M9 besides
+these pins, so the top grid and top-level wires can use the space between
+them. The static drop limit of 2% for each rail is shared between the block
+and the top level, since the drops add. The block's own share, fed ideally over its 11 M9 pin
 shapes of each rail at the workload's power (60.8 mW), is 1.15% (8.1 mV,
 run R1), which leaves the top level 0.85%.
 
@@ -80,8 +153,28 @@ and FF, the final netlist, SPEF and the SDC from the final database into
 loads one corner only, since with several corners loaded the fast model gets
 the slow corner's clock-to-output and hides hold misses at the top level, and
 from constraints without a driving cell on ``clk``, which would otherwise be
-counted into every arc. The views have not been built from a signed-off
-layout yet.
+counted into every arc. On run R5's final database, a BUFx4 driving ``clk``
+would add 6 to 7 ps at FF and 14 to 17 ps at SS to the clock arcs and the
+hold checks, and take about as much off the setup checks (run I1). The views
+have not been built from a signed-off layout yet.
+
+The abstract starts as OpenROAD's bloated abstract, which obstructs every
+layer the block uses over its whole area. ``make views`` then opens the
+keep-out on M1 to M4 and the layers below, and drops the obstruction on M8
+and M9, where the block has only its supply straps, which the abstract
+carries as pins. It then reads the abstract against the final layout and
+fails if an obstruction below M5 enters the keep-out, if the keep-out is open
+on M5 to M7, or if any shape of the layout lies outside the obstructions and
+pins of its layer.
+
+The LEF and the three Liberty models are committed under ``views/`` by
+``make views-commit``, and every whole sign-off run compares them with the
+ones just built. ``make integration`` places four copies of the committed
+abstract at a stand-in top level with a monitor stand-in over each keep-out
+and a top M8 and M9 grid, and checks placement, supply connection and pin
+access (run I1).
 
 The block's last hold repair (the ECO stage) keeps a margin of 3 ps at the
-fast corner. Flat timing of the block inside the top level has not been run.
+fast corner. The block is flat: it holds no hardened block of its own, so
+there is no hierarchy inside it to time flat. Flat timing of the block inside
+the top level has not been run.

@@ -36,3 +36,12 @@ reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_
 
 [power]
 workload = "test=workload"
+
+# Hand-off views, written by make views and copied to views/ by make views-commit
+[[rebuilt]]
+committed = "views/skip_engine.lef"
+built = "build/flow/views/skip_engine.lef"
+
+[[rebuilt]]
+committed = "views/skip_engine_*.lib"
+built = "build/flow/views/skip_engine_*.lib"
