@@ -226,6 +226,179 @@ driver, sets their slew, which is nearly equal at all three corners.
 clocks and the port registers on the final database, and fails on a memory
 more than 30 ps, or a port register more than 46.875 ps, from the mean.
 
+Size
+----
+
+The requirements estimate the block at about 50,000 placed cells. Run R5, at
+``KEPT_COEFFS`` = 6, the smallest value the architecture accepts, synthesized
+58,850 cells and placed 72,491 in its final layout. Both counts are taken as
+``flow/finish.tcl`` counts "Cells", so they leave out the ten memories, the
+fill cells (485,800 in the final layout, none of them decap cells) and the
+6,070 ``TAPCELL`` cells, which serve as taps and end caps. The synthesis log's
+58,860 includes the memories. The tables in this section were made by
+``scripts/cell_growth.py`` from R5's synthesized netlist and its database after
+each stage::
+
+    openroad -python -exit scripts/cell_growth.py build/flow/1_synth.v \
+      build/flow/2_1_floorplan.odb build/flow/2_3_scan.odb \
+      build/flow/3_2_scan_chains.odb build/flow/3_3_place.odb \
+      build/flow/4_1_clock_tree.odb build/flow/4_2_clock_repair.odb \
+      build/flow/5_1_global_route.odb build/flow/5_2_detail_route.odb \
+      build/flow/5_3_eco.odb build/flow/final.odb
+
+The synthesized netlist is flat. Registers, clock gates and memories keep
+their unit in their names, but gates do not, so we count a gate to the unit
+whose registers, clock gates or memory pins it drives through logic. Gates
+that drive more than one unit are listed by the units they serve. Area is that
+of the synthesized cells, with flops before the scan swap, and the memories
+add 12,391.9 um2. There is no earlier estimate per unit to compare with, since
+the requirements give a figure for the whole block only.
+
+=========================== ================================= ====== ====== ==========
+Unit                        Contents                          Cells  Flops  Area (um2)
+=========================== ================================= ====== ====== ==========
+``u_quantizer``             dead-zone quantizer, rate lookup  10,030    625    1,283.4
+``u_predictor``             candidate vectors, contexts        6,895    753      876.2
+``u_transform``             4x4 transform, kept positions      6,381    581      857.3
+``u_residual``              residual and energy                5,862    663      764.2
+``u_desc``                  descriptor port, two CTU slots     5,685  4,281    1,412.7
+``u_config``                rate table, skip offsets           5,051  1,385      723.8
+``u_window``                fill buffer, bank addresses        4,623  1,574      696.2
+``u_src``                   source FIFO                        3,358  1,164      521.3
+``u_window_align``          prediction select                  2,917    138      278.8
+``u_dec``                   decision buffer                    2,862    588      370.0
+``u_decide``                term, margin and decision          2,013    230      266.7
+``u_scheduler``             issue control                        984    161      126.4
+``u_rate``                  rate sum                             286     42       39.2
+``u_context``               context memory access                235     85       36.8
+top level                   registered reset                       1      1        0.3
+output ports                inverters and scan-out buffers        73      0        3.4
+shared gates                u_context, u_dec                     845      0       76.9
+shared gates                u_config, u_desc                     392      0       29.6
+shared gates                u_context, u_dec, u_predictor        160      0        7.3
+shared gates                other sets of units                  197      0       14.5
+total                                                         58,850 12,271    8,385.0
+=========================== ================================= ====== ====== ==========
+
+Storage that the plan keeps in registers takes 7,392 of the 12,271 flops
+(counted by register name in the same netlist): the vector store of the two
+CTU slots (3,584), the window fill buffer (1,536), the per-QP skip offsets
+(1,248) and the source FIFO (1,024).
+
+From synthesis to the final layout the block grows by 13,641 cells. The next
+table gives the change at each stage by kind of cell, which
+``scripts/cell_growth.py`` tells apart by instance name and master. The kinds
+are the tie cells (``TIELO``), the port buffers from ``buffer_ports``
+(``input*``, ``output*`` and the buffer of ``scan_en``), the chains' scan port
+buffers (``scan_in_buffer_*``), the tree builder's buffers (``clkbuf_*``), dummy loads
+(``clkload*``) and macro tree delay buffers (``delaybuf_*``), the buffers of
+clock net repair (``wire*`` and ``max_length*`` on clock nets), the clock
+balancing buffers (``clock_delay*``), the ECO's clock slew buffer
+(``clock_slew*``), hold buffers (``hold*``), slew, capacitance and wire length
+repair (``wire*``, ``max_length*`` and ``load_slew*`` on signal nets) and
+setup repair (``rebuffer*``, since R5 has no ``split*`` or clone cells).
+Sizing and the scan swap change masters only, and detailed routing and the
+final stage add nothing.
+
+======================== ========= ========= ====== ========= ====== ====== ====== ====== ======
+Kind                     Synthesis Floorplan Scan   Placement Clock  Clock  Global ECO    Final
+                                             chains           tree   repair route
+======================== ========= ========= ====== ========= ====== ====== ====== ====== ======
+synthesized cells           58,849                                       -1     -3        58,845
+tie cells                        1       +17     -8                                           10
+port buffers                            +830                                                 830
+scan port buffers                                +8                                            8
+clock tree buffers                                            +1,550                       1,550
+clock tree dummy loads                                        +1,109                       1,109
+clock tree delay buffers                                         +47                          47
+clock net repair                                                +123                         123
+clock balancing                                                  +98           +10     +2    110
+clock slew buffers                                                                     +1      1
+hold buffers                                                         +7,916   +269   +322  8,507
+slew and wire repair                                   +1,206     -4           +96    +38  1,336
+setup repair                                                             +3    +12            15
+cells after the stage       58,850    59,697 59,697    60,903 63,826 71,744 72,128 72,491 72,491
+======================== ========= ========= ====== ========= ====== ====== ====== ====== ======
+
+The scan chains take over the output buffers of ``scan_out``, whose eight tie
+cells go, and the restitch after the tree leaves four repair buffers on the
+old chain nets without load, which are removed. The tree builder's log
+accounts for the dummy loads (CTS-0207 "Dummy loads inserted", 1,109 over 79
+clock nets). With the builder's buffers, the macro tree's delay buffers and
+the clock net repair buffers, the clock tree comes to 2,829 cells.
+
+Hold buffers are the largest kind, 8,507 cells or 62% of the growth. Note that
+the resizer's summary at clock repair (RSZ-0032) reports 513 and 705 hold
+buffers for its two passes, while the placer counts 71,040 cells after the
+first pass, 7,214 more than the tree's 63,826 (three of them setup repair
+buffers). The database holds 7,916 hold cells after the stage, and the counts
+here are the database's. In the final database the script follows each chain
+of hold buffers back through buffers and inverters to its source and forward
+through logic to the pins it reaches:
+
+=================== ============================== ============
+From                To                             Hold buffers
+=================== ============================== ============
+``fill_data`` pins  register D                            2,410
+``desc_data`` pins  register D                              580
+``src_data`` pins   register D                              565
+other input ports   register D, SI or SE                     43
+register            next register's SI (shift)            2,434
+register or logic   memory input                          1,293
+register or logic   register D                              940
+register            pins of more than one kind              242
+total                                                     8,507
+=================== ============================== ============
+
+Four things make the count large.
+
+- Hold is repaired at the slow and fast corners together, and the fast corner
+  decides. Every hold path that the clock repair stage reports is at the fast
+  corner, where a ``BUFx2`` hold buffer that drives another small cell adds
+  11 to 15 ps. The margins are 8 ps at clock repair, 5 ps at global routing
+  and 3 ps in the ECO, on top of the constraints' 10 ps hold uncertainty.
+- Hold is repaired with ``scan_en`` free, so the shift paths count. A shift
+  path runs from one flop's QN straight into the next flop's SI, and after the
+  restitch 1,893 of the chains' steps still change clock leaf. At clock repair
+  the fast corner's register arrivals spread from 242.4 to 340.7 ps, and the
+  log's example has its launch clock at 229.5 ps and its capture clock at
+  333.9 ps, which took six hold buffers.
+- The memories' Liberty hold time is 50 ps ("library hold time 50.00" on the
+  ``wd_in`` paths into the window banks), so the write data from the fill
+  buffer needs buffers that a register would not.
+- The input streams' minimum input delay is 0, counted from the register
+  nearest the registers' mean clock arrival, so every register that takes a
+  data pin and is clocked later than that register needs the difference in
+  delay. This is about 4.6 buffers on each of the 768 data pins.
+
+A timing run of R5's final layout on its extraction at FF shows a typical
+input path. The input delay counts from ``u_config.offsets[1092]``, the
+register nearest the mean, and the capturing register of the fill buffer is
+clocked 52 ps later, so the path carries four hold buffers before its port
+buffer and two after it::
+
+               9.47    0.53  248.80 ^ u_config.offsets[1092]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                       0.00  248.80 v input external delay
+       0.60    4.91   11.65  261.78 v hold10139/Y (BUFx2_ASAP7_75t_R)
+       0.60    4.90   11.51  273.29 v hold4137/Y (BUFx2_ASAP7_75t_R)
+       0.86    5.52   11.88  285.17 v hold2642/Y (BUFx2_ASAP7_75t_R)
+       0.64    4.99   11.83  297.00 v hold4138/Y (BUFx2_ASAP7_75t_R)
+       0.47    4.28    9.55  306.55 v input521/Y (BUFx2_ASAP7_75t_L)
+       0.46    4.60   11.10  317.65 v hold4139/Y (BUFx2_ASAP7_75t_R)
+       1.85    8.11   13.17  330.82 v hold2643/Y (BUFx2_ASAP7_75t_R)
+               8.12    0.11  330.93 v u_window.g_fill_entry[2].stored[446]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+              11.60    0.77  300.80 ^ u_window.g_fill_entry[2].stored[446]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                      10.00  310.80   clock uncertainty
+                       4.84  315.64   library hold time
+                              15.29   slack (MET)
+
+The size estimate for this design is therefore about 72,500 placed cells
+(R5: 72,491), of which 58,850 come from synthesis. The 13,641 cells added in
+implementation are 8,507 hold buffers, 2,829 cells of the clock tree and its
+net repair, 1,336 slew and wire repair buffers, 830 port buffers and 110 clock
+balancing buffers. The other 29 are the tie, scan port, setup repair and
+clock slew cells, net of four synthesized buffers that repair removed.
+
 Floorplan
 ---------
 

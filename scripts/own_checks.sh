@@ -49,7 +49,15 @@ done
 
 run xcheck scripts/xcheck.sh --work "$build/own_checks/xcheck"
 run scan_flush scripts/scan_flush.sh --work "$build/own_checks/scan_flush" "$build/final.odb"
-run margin_loop env DB="$build/final.odb" openroad -exit -no_init -threads "$threads" scripts/margin_loop.tcl
+# The margin loop is timed on an extraction of this final.odb, since the views' SPEF can be
+# older. Without a SPEF the loop fails.
+spef="$logs/final.spef"
+rm -f "$spef"
+if ! DB="$build/final.odb" SPEF="$spef" openroad -exit -no_init -threads "$threads" flow/extract.tcl > "$logs/extract.log" 2>&1; then
+  echo "FAIL extraction of $build/final.odb, log in $logs/extract.log"
+  rm -f "$spef"
+fi
+run margin_loop env DB="$build/final.odb" SPEF="$spef" openroad -exit -no_init -threads "$threads" scripts/margin_loop.tcl
 run floorplan openroad -python -exit scripts/check_floorplan.py "$build/2_3_scan.odb" "$build/final.odb"
 run clock_report env DB="$build/final.odb" PARASITICS=extract openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
 
