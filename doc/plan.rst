@@ -457,3 +457,34 @@ level's own drop. Fed over the block's M9 pins at the workload's power, the
 block's own drop is 1.15% (8.1 mV, sign-off run of R1); R3 read 1.16% on
 VDD and 2.51% on VSS, on the rail without via stacks. The rule deck finds
 nothing in the grid beyond the stock blocks' rules.
+
+Parasitic estimate and repair margins
+-------------------------------------
+
+The stages before routing repair on OpenROAD's estimate, which for global
+routing takes each route segment's layer RC (``set_layer_rc``) and each via's
+cut resistance, and ignores ``set_wire_rc``; the wire RC only serves
+placement estimates. The layer RC is ``flow/wire_rc.tcl``, a least-squares fit
+of the OpenRCX extraction of run R5's routed layout against each net's routed
+length per metal and vias per cut (``scripts/rc_correlation.tcl``, run C3).
+The extraction's resistance is linear in length and vias to 0.1%, and half of
+it is in the vias; the platform's values had M2 55% too resistive (M3 16%, M4
+13%) and the capacitance per um within -6% to +11%. The wire RC in the same
+file is the fitted layer RC averaged over the routed length of the signal
+nets (0.0500 kohm and 0.1774 fF per um) and of the clock nets (0.0486 kohm and
+0.1771 fF per um), vias included.
+
+Correct layer values do not make the estimate exact. A fresh global route of
+R5's placement, estimated with them, still differs from the extraction of
+the same layout per endpoint: nets under 5 um carry 57% more capacitance in
+the estimate, which makes its clock 10% late, and long nets' wire delay to
+the far sink is about a third longer in the routed trees than in the
+estimate's; single nets are routed up to twice as long by the detailed
+router as by the global router. The repair therefore keeps a margin equal to
+the 95th percentile of the estimate's optimism (estimated minus extracted
+slack) over the worst 200 extracted endpoints with the fitted RC: 26.6 ps
+for setup at SS and 12.9 ps for hold at FF, so the global route and earlier
+stages repair setup to 27 ps and hold to 13 ps instead of 3 and 5 ps. R5,
+repaired to 3 and 5 ps, ended 38.2 ps (setup) and 16.1 ps (hold) below its
+estimate after extraction; the margins leave the endpoints beyond the 95th
+percentile to the ECO stage, which times the extraction.
