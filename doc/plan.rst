@@ -472,7 +472,10 @@ it is in the vias; the platform's values had M2 55% too resistive (M3 16%, M4
 13%) and the capacitance per um within -6% to +11%. The wire RC in the same
 file is the fitted layer RC averaged over the routed length of the signal
 nets (0.0500 kohm and 0.1774 fF per um) and of the clock nets (0.0486 kohm and
-0.1771 fF per um), vias included.
+0.1771 fF per um), vias included. The clock tree and clock repair stages still
+set the clock wires to M5 (``set_wire_rc -clock -layer M5``, now the fitted
+M5), as before, because the tree builder sizes its long trunks with that
+value and the file's average is dominated by the vias of short leaf nets.
 
 Correct layer values do not make the estimate exact. A fresh global route of
 R5's placement, estimated with them, still differs from the extraction of
