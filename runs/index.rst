@@ -21,13 +21,17 @@ R2    abe6bcf   global route    -1.7      -1.7        +4.8 (FF) 0        --    2
 P5    bd17ad6   detailed place  +3.9      0           +11.9     not run  --    22,133     60,903  packed register arrays; make ci
 R3    bd17ad6   GDS, sign-off   -37.8     -709        -8.0 (FF) 0        0     23,272     72,332  no ECO (its router stopped); FAIL
 R4    0580c94   global route    +3.5      0           +5.0 (FF) 0        --    23,255     --      memory grid halo 2.1 um; P5 placement
-R5    934082f   GDS, sign-off   -2.9      -2.9        -5.8 (FF) 0        0     23,284     72,491  empty build folder; ECO router left 1,144 violations; FAIL
+R5    934082f   GDS, sign-off   -2.9      -2.9        -5.8 (FF) 0        1,144 23,284     72,491  empty build folder; DRC is the ECO router's count; FAIL
+C3    71a23f6   R5 analysis     -35.2     -692        -11.1(FF) --       --    --         --      R5 routed: estimate against extraction, fitted RC
+C4    ee41825   detailed place  +23.7     0           +11.9     not run  --    21,953     --      timing-driven placement, platform RC, 4 threads
+I1    ee41825   integration     --        --          --        --       --    --         --      four copies of R5's abstract, R0 and MY; passes
 ===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
 
 Cells are synthesized cells for P1 and placed cells (taps left out) for P2
 and later runs. R1's and R3's timing is the sign-off run's, on extracted parasitics
-(setup at SS, hold at FF, both modes); its DRC column counts markers beyond
-the stock blocks' rules. C1 times setup at SS and hold at FF with the clock propagated
+(setup at SS, hold at FF, both modes). The DRC column is the router's own
+final count on the database that was written (R5's detailed route ended at 0,
+its ECO's reroute at 1,144), since sign-off's DRC reads a sample of windows. C1 times setup at SS and hold at FF with the clock propagated
 and global-route parasitics. P3 is the clean-clone run of ``make ci``; the same netlist placed
 at four threads gave WNS -10.3 ps and TNS -49.9 ps. P1's slack comes from a separate timing run of its placed database,
 because the flow's own report then timed ``scan_en`` as a functional input.
