@@ -231,13 +231,13 @@ Size
 
 The requirements estimate the block at about 50,000 placed cells. Run R5, at
 ``KEPT_COEFFS`` = 6, the smallest value the architecture accepts, synthesized
-58,850 cells and placed 72,491 in its final layout. Both counts are taken as
-``flow/finish.tcl`` counts "Cells", so they leave out the ten memories, the
-fill cells (485,800 in the final layout, none of them decap cells) and the
-6,070 ``TAPCELL`` cells, which serve as taps and end caps. The synthesis log's
-58,860 includes the memories. The tables in this section were made by
-``scripts/cell_growth.py`` from R5's synthesized netlist and its database after
-each stage::
+58,850 cells and placed 72,491 in its final layout. Both are counted as
+``flow/finish.tcl`` counts "Cells", without the ten memories, the fill cells
+(485,800 in the final layout, none of them decap cells) and the 6,070
+``TAPCELL`` cells, which serve as taps and end caps. The synthesis log's
+58,860 includes the memories. The tables below come from
+``scripts/cell_growth.py``, run on R5's synthesized netlist and its database
+after each stage::
 
     openroad -python -exit scripts/cell_growth.py build/flow/1_synth.v \
       build/flow/2_1_floorplan.odb build/flow/2_3_scan.odb \
@@ -249,10 +249,10 @@ each stage::
 The synthesized netlist is flat. Registers, clock gates and memories keep
 their unit in their names, but gates do not, so we count a gate to the unit
 whose registers, clock gates or memory pins it drives through logic. Gates
-that drive more than one unit are listed by the units they serve. Area is that
-of the synthesized cells, with flops before the scan swap, and the memories
-add 12,391.9 um2. There is no earlier estimate per unit to compare with, since
-the requirements give a figure for the whole block only.
+that drive more than one unit are listed by the units they serve. Area is
+that of the synthesized cells with flops before the scan swap, and the
+memories add 12,391.9 um2. The requirements give a figure for the whole block
+only, so there is no earlier estimate per unit to compare with.
 
 =========================== ================================= ====== ====== ==========
 Unit                        Contents                          Cells  Flops  Area (um2)
@@ -273,30 +273,36 @@ Unit                        Contents                          Cells  Flops  Area
 ``u_context``               context memory access                235     85       36.8
 top level                   registered reset                       1      1        0.3
 output ports                inverters and scan-out buffers        73      0        3.4
-shared gates                u_context, u_dec                     845      0       76.9
-shared gates                u_config, u_desc                     392      0       29.6
-shared gates                u_context, u_dec, u_predictor        160      0        7.3
-shared gates                other sets of units                  197      0       14.5
+multi-unit gates            u_context, u_dec                     845      0       76.9
+multi-unit gates            u_config, u_desc                     392      0       29.6
+multi-unit gates            u_context, u_dec, u_predictor        160      0        7.3
+multi-unit gates            other sets of units                  197      0       14.5
 total                                                         58,850 12,271    8,385.0
 =========================== ================================= ====== ====== ==========
 
-Storage that the plan keeps in registers takes 7,392 of the 12,271 flops
-(counted by register name in the same netlist): the vector store of the two
-CTU slots (3,584), the window fill buffer (1,536), the per-QP skip offsets
-(1,248) and the source FIFO (1,024).
+Storage that the plan keeps in registers takes 7,392 of the 12,271 flops,
+counted by register name in the same netlist. The largest parts are the
+vector store of the two CTU slots (3,584), the window fill buffer (1,536),
+the per-QP skip offsets (1,248) and the source FIFO (1,024).
 
 From synthesis to the final layout the block grows by 13,641 cells. The next
 table gives the change at each stage by kind of cell, which
-``scripts/cell_growth.py`` tells apart by instance name and master. The kinds
-are the tie cells (``TIELO``), the port buffers from ``buffer_ports``
-(``input*``, ``output*`` and the buffer of ``scan_en``), the chains' scan port
-buffers (``scan_in_buffer_*``), the tree builder's buffers (``clkbuf_*``), dummy loads
-(``clkload*``) and macro tree delay buffers (``delaybuf_*``), the buffers of
-clock net repair (``wire*`` and ``max_length*`` on clock nets), the clock
-balancing buffers (``clock_delay*``), the ECO's clock slew buffer
-(``clock_slew*``), hold buffers (``hold*``), slew, capacitance and wire length
-repair (``wire*``, ``max_length*`` and ``load_slew*`` on signal nets) and
-setup repair (``rebuffer*``, since R5 has no ``split*`` or clone cells).
+``scripts/cell_growth.py`` tells apart by instance name and master:
+
+- tie cells (``TIELO``)
+- port buffers from ``buffer_ports`` (``input*``, ``output*`` and the buffer
+  of ``scan_en``)
+- the chains' scan port buffers (``scan_in_buffer_*``)
+- the tree builder's buffers (``clkbuf_*``), dummy loads (``clkload*``) and
+  macro tree delay buffers (``delaybuf_*``)
+- clock net repair (``wire*`` and ``max_length*`` on clock nets)
+- clock balancing buffers (``clock_delay*``)
+- the ECO's clock slew buffer (``clock_slew*``)
+- hold buffers (``hold*``)
+- slew, capacitance and wire length repair (``wire*``, ``max_length*`` and
+  ``load_slew*`` on signal nets)
+- setup repair (``rebuffer*``, since R5 has no ``split*`` or clone cells)
+
 Sizing and the scan swap change masters only, and detailed routing and the
 final stage add nothing.
 
@@ -320,9 +326,9 @@ setup repair                                                             +3    +
 cells after the stage       58,850    59,697 59,697    60,903 63,826 71,744 72,128 72,491 72,491
 ======================== ========= ========= ====== ========= ====== ====== ====== ====== ======
 
-The scan chains take over the output buffers of ``scan_out``, whose eight tie
-cells go, and the restitch after the tree leaves four repair buffers on the
-old chain nets without load, which are removed. The tree builder's log
+The scan chains take over the output buffers of ``scan_out`` and remove
+their eight tie cells. The restitch after the tree leaves four repair buffers
+without load on the old chain nets, and these are removed. The tree builder's log
 accounts for the dummy loads (CTS-0207 "Dummy loads inserted", 1,109 over 79
 clock nets). With the builder's buffers, the macro tree's delay buffers and
 the clock net repair buffers, the clock tree comes to 2,829 cells.
@@ -332,9 +338,9 @@ the resizer's summary at clock repair (RSZ-0032) reports 513 and 705 hold
 buffers for its two passes, while the placer counts 71,040 cells after the
 first pass, 7,214 more than the tree's 63,826 (three of them setup repair
 buffers). The database holds 7,916 hold cells after the stage, and the counts
-here are the database's. In the final database the script follows each chain
-of hold buffers back through buffers and inverters to its source and forward
-through logic to the pins it reaches:
+here are the database's. In the final database the script traces each chain
+of hold buffers back through buffers and inverters to its source, and forward
+through logic to the pins it reaches.
 
 =================== ============================== ============
 From                To                             Hold buffers
@@ -367,9 +373,9 @@ Four things make the count large.
   ``wd_in`` paths into the window banks), so the write data from the fill
   buffer needs buffers that a register would not.
 - The input streams' minimum input delay is 0, counted from the register
-  nearest the registers' mean clock arrival, so every register that takes a
-  data pin and is clocked later than that register needs the difference in
-  delay. This is about 4.6 buffers on each of the 768 data pins.
+  nearest the registers' mean clock arrival. Every register that takes a data
+  pin and is clocked later than that register needs the difference in delay,
+  about 4.6 buffers on each of the 768 data pins.
 
 A timing run of R5's final layout on its extraction at FF shows a typical
 input path. The input delay counts from ``u_config.offsets[1092]``, the
@@ -393,7 +399,7 @@ buffer and two after it::
                               15.29   slack (MET)
 
 The size estimate for this design is therefore about 72,500 placed cells
-(R5: 72,491), of which 58,850 come from synthesis. The 13,641 cells added in
+(72,491 in R5), of which 58,850 come from synthesis. The 13,641 cells added in
 implementation are 8,507 hold buffers, 2,829 cells of the clock tree and its
 net repair, 1,336 slew and wire repair buffers, 830 port buffers and 110 clock
 balancing buffers. The other 29 are the tie, scan port, setup repair and
@@ -461,33 +467,44 @@ nothing in the grid beyond the stock blocks' rules.
 Parasitic estimate and repair margins
 -------------------------------------
 
-The stages before routing repair on OpenROAD's estimate, which for global
-routing takes each route segment's layer RC (``set_layer_rc``) and each via's
-cut resistance, and ignores ``set_wire_rc``; the wire RC only serves
-placement estimates. The layer RC is ``flow/wire_rc.tcl``, a least-squares fit
-of the OpenRCX extraction of run R5's routed layout against each net's routed
-length per metal and vias per cut (``scripts/rc_correlation.tcl``, run C3).
-The extraction's resistance is linear in length and vias to 0.1%, and half of
-it is in the vias; the platform's values had M2 55% too resistive (M3 16%, M4
-13%) and the capacitance per um within -6% to +11%. The wire RC in the same
-file is the fitted layer RC averaged over the routed length of the signal
-nets (0.0500 kohm and 0.1774 fF per um) and of the clock nets (0.0486 kohm and
-0.1771 fF per um), vias included. The clock tree and clock repair stages still
-set the clock wires to M5 (``set_wire_rc -clock -layer M5``, now the fitted
-M5), as before, because the tree builder sizes its long trunks with that
-value and the file's average is dominated by the vias of short leaf nets.
+The stages before routing repair on OpenROAD's estimate. For global routing
+it takes each route segment's layer RC (``set_layer_rc``) and each via's cut
+resistance, and it ignores ``set_wire_rc``, which only serves placement
+estimates. The layer RC is ``flow/wire_rc.tcl``, a least-squares fit of the
+OpenRCX extraction of run R5's routed layout against each net's routed length
+per metal and vias per cut (``scripts/rc_correlation.tcl``, run C3). The
+extraction's resistance is linear in length and vias to 0.1%, and half of it
+is in the vias. The platform's values had M2 55% too resistive (M3 16%, M4
+13%) and the capacitance per um within -6% to +11%.
+
+The wire RC in the same file is the fitted layer RC averaged over the routed
+length, vias included:
+
+=========== ================= ===============
+Nets        R (kohm per um)   C (fF per um)
+=========== ================= ===============
+signal      0.0500            0.1774
+clock       0.0486            0.1771
+=========== ================= ===============
+
+The clock tree and clock repair stages still set the clock wires to M5
+(``set_wire_rc -clock -layer M5``, now the fitted M5), as before. The tree
+builder sizes its long trunks with that value, and the file's average is
+dominated by the vias of short leaf nets.
 
 Correct layer values do not make the estimate exact. A fresh global route of
-R5's placement, estimated with them, still differs from the extraction of
-the same layout per endpoint: nets under 5 um carry 57% more capacitance in
-the estimate, which makes its clock 10% late, and long nets' wire delay to
+R5's placement, estimated with them, still differs per endpoint from the
+extraction of the same layout. Nets under 5 um carry 57% more capacitance in
+the estimate, which makes its clock 10% late. The wire delay of long nets to
 the far sink is about a third longer in the routed trees than in the
-estimate's; single nets are routed up to twice as long by the detailed
-router as by the global router. The repair therefore keeps a margin equal to
-the 95th percentile of the estimate's optimism (estimated minus extracted
-slack) over the worst 200 extracted endpoints with the fitted RC: 26.6 ps
-for setup at SS and 12.9 ps for hold at FF, so the global route and earlier
-stages repair setup to 27 ps and hold to 13 ps instead of 3 and 5 ps. R5,
-repaired to 3 and 5 ps, ended 38.2 ps (setup) and 16.1 ps (hold) below its
-estimate after extraction; the margins leave the endpoints beyond the 95th
-percentile to the ECO stage, which times the extraction.
+estimate's, and single nets are routed up to twice as long by the detailed
+router as by the global router.
+
+The repair therefore keeps a margin equal to the 95th percentile of the
+estimate's optimism (estimated minus extracted slack) over the worst 200
+extracted endpoints with the fitted RC. This is 26.6 ps for setup at SS and
+12.9 ps for hold at FF, so the global route and earlier stages repair setup
+to 27 ps and hold to 13 ps instead of 3 and 5 ps. R5, repaired to 3 and 5 ps,
+ended 38.2 ps (setup) and 16.1 ps (hold) below its estimate after
+extraction. The margins leave the endpoints beyond the 95th percentile to the
+ECO stage, which times the extraction.

@@ -3,31 +3,34 @@ C4: the window read path
 
 The worst setup class of the block runs from the stage-3 registers of the
 window store (``u_window.s3_*``) and the eight window banks into the
-prediction registers of the aligner (``u_window_align.pred[*]``). Run R3 had
-56 endpoints of it failing before its ECO; run R5 signed off at -2.9 ps on
-``u_window.s3_left_odd`` to ``u_window_align.pred[35]``. This record splits
-the class on run R5's routed layout before its ECO, and tries fixes at
-placement in ``build/window/``, 4 threads.
+aligner's prediction registers (``u_window_align.pred[*]``). Run R3 had 56
+endpoints of it failing before its ECO, and run R5 signed off at -2.9 ps on
+``u_window.s3_left_odd`` to ``u_window_align.pred[35]``. This run splits
+the class on R5's routed layout before its ECO and tries fixes at placement
+in ``build/window/``, at 4 threads.
+
+What was run
+------------
 
 ``scripts/window_path_split.tcl`` (``DB``, ``SPEF``, ``BUILD``,
-``FLOW_HOME``; ``CLOCK=propagated`` for a clocked database on placement
+``FLOW_HOME``, and ``CLOCK=propagated`` for a clocked database on placement
 parasitics) reports at SS the worst 100 setup paths ending at
 ``u_window_align.pred*/D`` (set A, one path an endpoint) and the worst 100
-from the window banks to them (set B), and splits each into skew (capture
-minus launch clock arrival), CRPR, clock to Q or bank access, wire (sum of
-net delays, driver pin to load pin; the longest one with its driver-load
-distance and net half perimeter), cells (buffers and shifter gates apart)
-and setup time; the parts add up to the reported slack. It places every
-cell of the paths against the banks and lists the worst path cell by cell.
-On ``5_2_detail_route.odb`` with its SPEF it runs in 50 to 56 s (41 to 46 s of it
-loading); on a placed database in 18 s.
+from the window banks to them (set B). It splits each path into skew
+(capture minus launch clock arrival), CRPR, clock to Q or bank access, wire
+(sum of net delays from driver pin to load pin, with the longest net's
+driver-load distance and half perimeter), cells (buffers and shifter gates
+apart) and setup time, and these parts add up to the reported slack. It
+also places every cell of the paths against the banks and lists the worst
+path cell by cell. On ``5_2_detail_route.odb`` with its SPEF it takes 50 to
+56 s (41 to 46 s of it loading), and on a placed database 18 s.
 
-Split before (R5, routed, before the ECO)
------------------------------------------
+Split on R5's routed layout
+---------------------------
 
-41 of the 100 worst endpoints fail (worst -35.2 ps, TNS of the design
--691.6 ps). Set A starts at ``s3_byte_offset[*]`` (74) and ``s3_left_odd``
-(26); no bank path is among them.
+41 of the 100 worst endpoints fail (worst -35.2 ps, design TNS -691.6 ps).
+Set A starts at ``s3_byte_offset[*]`` (74) and ``s3_left_odd`` (26), and no
+bank path is among them. The uncertainty is 30 ps and the period 937.5 ps.
 
 =================================== ============ ============ ============
 ps (SS), lengths um                 A worst      A median     B worst
@@ -47,66 +50,69 @@ cells: shifter gates                467.6 (8)    407.9 (8)    412.3 (6)
 setup time                          37.4         31.6         29.3
 =================================== ============ ============ ============
 
-(Uncertainty 30 ps; period 937.5 ps.) The same class on R5's placement
-(``3_3_place.odb``, ideal clock) was +16.7 ps worst and +41.4 ps median,
-with 270.9 ps of buffers and 438.1 ps of gates on the worst path; after the
-clock tree (``4_1_clock_tree.odb``, placement parasitics, propagated clock)
--81.9 ps worst and -38.2 ps median, skew -114.3 ps worst and -88.0 ps
-median.
+On R5's placement (``3_3_place.odb``, ideal clock) the same class was +16.7
+ps worst and +41.4 ps median, with 270.9 ps of buffers and 438.1 ps of
+gates on the worst path. After the clock tree (``4_1_clock_tree.odb``,
+placement parasitics, propagated clock) it was -81.9 ps worst and -38.2 ps
+median, with skew -114.3 ps worst and -88.0 ps median.
 
-Where the cells sit (R5 routed). The pred registers stand at x 36.9 to
-85.3 um (median 47.4), y 111.9 to 171.3 um (median 159.6): in and north of
-the channel of pair 0 (banks 0 and 1, the upper west pair), pulled north
-by their loads in ``u_residual`` (registers at a median of (79, 161)) and
-the source FIFO's outputs (``u_src``, median (26, 164)), which the residual
-also reads. The select registers
-``s3_byte_offset[*]`` and ``s3_left_odd`` stand at x 126 to 127, y 92 to 95,
-12 to 13 um east of the bank array and east of the keep-out, next to the
-stage-2 registers of ``u_predictor`` (median (132, 77)) and the scheduler
-(median (138, 89)) that feed them; ``s3_row_offset`` at (82, 94) in the row gap.
-The 520 cells of set A: 266 in the channel of pair 0, 122 in the row gap,
-95 in the channel of pair 1, 33 in the channel of pair 3, 1 in pair 2's.
-The worst path goes from ``s3_byte_offset[2]`` (127, 93) through four
-buffers of its fan-out tree (93, 88), (83, 94), (49, 111), (50, 111),
-westward round the south-west corner of the keep-out, then 97 um back east to the byte rotation of
-row 1 in the channel of pair 1 (92, 117; five gates), 42 um west to the row
-mux in the channel of pair 0 (45, 124 to 45, 134; three gates) and 35 um
-north to ``pred[41]`` at (49, 165).
+The pred registers stand at x 36.9 to 85.3 um (median 47.4) and y 111.9 to
+171.3 um (median 159.6), in and north of the channel of pair 0 (banks 0 and
+1, the upper west pair). Their loads pull them north, in ``u_residual``
+(registers at a median of (79, 161)) and at the source FIFO's outputs
+(``u_src``, median (26, 164)), which the residual also reads. The select
+registers ``s3_byte_offset[*]`` and ``s3_left_odd`` stand at x 126 to 127,
+y 92 to 95, which is 12 to 13 um east of the bank array and east of the
+keep-out. They sit next to the stage-2 registers of ``u_predictor`` (median
+(132, 77)) and the scheduler (median (138, 89)) that feed them.
+``s3_row_offset`` is at (82, 94) in the row gap. Of the 520 cells of set A,
+266 are in the channel of pair 0, 122 in the row gap, 95 in the channel of
+pair 1, 33 in that of pair 3 and 1 in pair 2's.
 
-Shifter depth (``rtl/window_align.sv``): each 128-bit row line is rotated
-by ``left_odd`` (8 bytes), then ``byte_offset[2]``, ``[1]``, ``[0]`` (4, 2,
-1 bytes), four 2:1 levels, and the four rows by ``row_offset``, a 4:1 mux:
-six mux levels, which synthesis mapped to 6 to 8 AO/OA/NAND gates (400 to
-470 ps at SS). Each pred bit takes one byte lane of all four bank pairs.
-The select lines are the fan-out: ``left_odd`` drives 4 x 11 x 8 = 352
-mux inputs, ``byte_offset[2]`` 224, ``[1]`` 160, ``[0]`` 128 across all
-four pair channels, which repair_design buffers with 4 to 5 BUFx2/x3
-stages.
+The worst path starts at ``s3_byte_offset[2]`` (127, 93) and runs through
+four buffers of its fan-out tree at (93, 88), (83, 94), (49, 111) and (50,
+111), westward round the south-west corner of the keep-out. It then goes 97
+um back east to the byte rotation of row 1 in the channel of pair 1 (92,
+117, five gates), 42 um west to the row mux in the channel of pair 0 (45,
+124 to 45, 134, three gates) and 35 um north to ``pred[41]`` at (49, 165).
+
+In ``rtl/window_align.sv`` each 128-bit row line is rotated by
+``left_odd`` (8 bytes) and then by ``byte_offset[2]``, ``[1]`` and ``[0]``
+(4, 2 and 1 bytes), four 2:1 levels, and the four rows are then selected by
+``row_offset`` in a 4:1 mux. These six mux levels were mapped by synthesis
+to 6 to 8 AO/OA/NAND gates (400 to 470 ps at SS). Each pred bit takes one
+byte lane of all four bank pairs. The fan-out is on the select lines.
+``left_odd`` drives 4 x 11 x 8 = 352 mux inputs, ``byte_offset[2]`` 224,
+``[1]`` 160 and ``[0]`` 128 across all four pair channels, and
+repair_design buffers them with 4 to 5 BUFx2/x3 stages.
 
 Diagnosis
 ---------
 
-The data path (clock to Q, wires, cells) takes 836 ps of the 907.5 ps
-that uncertainty leaves after routing, and 846 ps at placement; it fits with an
-ideal clock (+16.7 ps). What fails after the tree is the skew: the select
-registers launch 90 ps after the pred registers capture. The clock tree
-stage found the group behind ``u_window.u_s3_gate`` 83.2 ps early and
-padded it to the mean with 4 + 1 BUFx12 delay buffers (``clock_delay*``,
-about 120 ps), while the pred registers behind ``u_window_align.u_gate``
-stayed among the earliest registers (409 ps after routing; the tree
-stage's range was 401 to 537 ps, mean 463 ps).
-The paths into the s3 registers have +401 ps of setup slack (R5 routed), so
-that padding bought nothing. Second cause: placement is not timing driven,
-so the select fan-out tree is built along wirelength, zig-zagging from the
-east edge of the banks to the west channel and back (4 to 5 buffers, 200 to
-270 ps), and the pred registers sit at one corner of the four pairs.
+The data path (clock to Q, wires and cells) takes 836 ps of the 907.5 ps
+that uncertainty leaves after routing, and 846 ps at placement. It fits
+with an ideal clock (+16.7 ps). What fails after the tree is the skew,
+because the select registers launch 90 ps after the pred registers capture.
+The clock tree stage found the group behind ``u_window.u_s3_gate`` 83.2 ps
+early and padded it to the mean with 4 + 1 BUFx12 delay buffers
+(``clock_delay*``, about 120 ps). The pred registers behind
+``u_window_align.u_gate`` stayed among the earliest (409 ps after routing,
+against the tree stage's range of 401 to 537 ps and mean of 463 ps). The
+paths into the s3 registers have +401 ps of setup slack (R5 routed), so
+that padding bought nothing.
 
-Tried at placement (from ``build/flow/2_3_scan.odb``, 4 threads)
-----------------------------------------------------------------
+The second cause is that placement is not timing driven. The select fan-out
+tree is built along wirelength and zig-zags from the east edge of the banks
+to the west channel and back (4 to 5 buffers, 200 to 270 ps), and the pred
+registers sit at one corner of the four pairs.
 
-The unmodified stages in ``build/window/base`` give R5's placement exactly
-(WNS +3.85 ps, TNS 0, hold +11.89 ps, 22,133 um2), so the stages repeat at
-4 threads as at 8.
+Placement trials
+----------------
+
+The trials start from ``build/flow/2_3_scan.odb`` at 4 threads. The
+unmodified stages in ``build/window/base`` give R5's placement exactly (WNS
++3.85 ps, TNS 0, hold +11.89 ps, 22,133 um2), so the stages repeat at 4
+threads as at 8.
 
 ============================ ============= ============== ============= ============ ==========
 3_3_place, SS, ideal clock   class A worst class A median class B worst design WNS   area (um2)
@@ -116,67 +122,48 @@ unmodified (R5)              +16.7         +41.4          +93.0         +3.85   
 fence, detail place only     +2.4          +24.7          +76.1         +1.20        22,133
 ============================ ============= ============== ============= ============ ==========
 
-Timing-driven global placement: hold +11.88 ps, TNS 0; the worst path of
-the class has 2 buffers (112.7 ps) instead of 4 (270.9 ps); the byte
-rotation of each row moves into its pair's channel (127 cells of set A now
-in pair 2's channel) and the pred registers to a median y of 143.1 um. The
-design's worst path is now ``u_quantizer.entry[40]``. Global placement took
-341 s instead of 62 s; scan stitching 9 s, detailed placement 131 s (139 s
-before).
+With timing-driven global placement, hold is +11.88 ps and TNS 0. The worst
+path of the class has 2 buffers (112.7 ps) instead of 4 (270.9 ps), the
+byte rotation of each row moves into its pair's channel (127 cells of set A
+are now in pair 2's channel), and the pred registers move to a median y of
+143.1 um. The design's worst path is now ``u_quantizer.entry[40]``. Global
+placement took 341 s instead of 62 s, scan stitching 9 s and detailed
+placement 131 s (139 s before).
 
-A fence (odb region and group) for the 128 pred and six select registers
-at the middle of the row gap (x 57.6 to 73.6 um, y 92.8 to 105.7 um,
-between the west and east pair channels) made global placement diverge
-(GPL-0305) at both 16 x 6.5 and 16 x 13 um; set only at detailed placement it moved the registers but
-left the shifter where global placement had put it, which made the class
-and the design worse. It is not proposed.
+A fence (odb region and group) for the 128 pred and six select registers in
+the middle of the row gap (x 57.6 to 73.6 um, y 92.8 to 105.7 um, between
+the west and east pair channels) made global placement diverge (GPL-0305)
+at both 16 x 6.5 and 16 x 13 um. Set only at detailed placement, it moved
+the registers but left the shifter where global placement had put it, which
+made the class and the design worse. It is not proposed.
 
-Clock tree stage with ``u_window.u_s3_gate`` left early
--------------------------------------------------------
+Clock tree trials
+-----------------
 
-Run in ``build/window/clk`` on the unmodified placement (the same database
-as R5's) with the working tree's ``flow/clock_tree.tcl``, which since R5
-also moves lone memory clock drivers next to their pins (an uncommitted
-change from elsewhere, which leaves the bank paths as they were: set B
-+31.3 ps in R5, +31.5 ps here), plus the change below. The group of
-``u_window.u_s3_gate`` came up at -83.2, -93.4, -100.8 and -103.2 ps in
-the four rounds and was left early each time. The stage took 465 s.
+In ``build/window/clk`` the clock tree stage was run on the unmodified
+placement (the same database as R5's) with the change below, which leaves
+the group of ``u_window.u_s3_gate`` early. That group came up at -83.2,
+-93.4, -100.8 and -103.2 ps in the four rounds and was left early each
+time. The stage took 465 s. Note that the working tree's
+``flow/clock_tree.tcl`` has, since R5, also moved lone memory clock drivers
+next to their pins. That is an uncommitted change from elsewhere, and it
+leaves the bank paths as they were (set B +31.3 ps in R5, +31.5 ps here).
 
-=============================== ============== ==============
-4_1_clock_tree, SS, placement   R5             s3 gate left
-parasitics, propagated clock                   early
-=============================== ============== ==============
-class A worst                   -81.9          +31.5 (bank)
-class A median                  -38.2          +74.5
-failing of the worst 100        100            0
-byte_offset[1] to pred[66]      -81.9          +34.8
-  its skew                      -114.3         +2.4
-registers' clock (ps)           401.1 to 536.5 355.6 to 536.5
-port registers from the mean    -21.3 to +31.0 -19.8 to +31.7
-design TNS before clock repair  -16,724        -12,533
-=============================== ============== ==============
-
-The design's worst path at this point (-289.4 ps, not of this class)
-is the same in both and is left to clock repair. With the s3 registers
-early, the worst of the class is a bank path (bank clock about 526 ps,
-pred about 414 ps). Hold at FF with ``scan_en`` free, before hold repair:
-from the select registers +0.6 ps (their scan successor
-``u_quantizer.product_carry_2[33]/SI``; R5 +16.1 ps), into them +13.8 ps
-(R5 -15.9 ps); setup into their D pins had +401 ps after routing in R5, so
-about +300 ps remains.
-
-Both changes together (``build/window/tdclk``: the timing-driven
-placement, then the same clock tree stage as above, 395 s): on this
-placement the group of ``u_window.u_s3_gate`` was never more than 15 ps
-early, so the change did not act, and the figures are those of
-timing-driven placement alone after the tree.
+In ``build/window/tdclk`` both changes were run together, timing-driven
+placement followed by the same clock tree stage (395 s). On this placement
+the group of ``u_window.u_s3_gate`` was never more than 15 ps early, so the
+change did not act, and the figures are those of timing-driven placement
+alone after the tree.
 
 =============================== ============== ============== ==============
 4_1_clock_tree, SS, placement   R5             s3 gate left   timing-driven
 parasitics, propagated clock                   early          placement
 =============================== ============== ============== ==============
-class A worst                   -81.9          +31.5          **+59.6**
+class A worst                   -81.9          +31.5 (bank)   **+59.6**
 class A median                  -38.2          +74.5          **+99.1**
+failing of the worst 100        100            0
+byte_offset[1] to pred[66]      -81.9          +34.8
+  its skew                      -114.3         +2.4
 skew of class A, worst path     -114.3         -112.3 (bank)  -61.5
 class B worst                   +31.3          +31.5          +97.6
 design WNS before clock repair  -289.4         -289.4         -101.1
@@ -185,29 +172,39 @@ registers' clock (ps)           401.1 to 536.5 355.6 to 536.5 402.8 to 545.9
 port registers from the mean    -21.3 to +31.0 -19.8 to +31.7 -15.4 to +20.3
 =============================== ============== ============== ==============
 
+The design's worst path before clock repair (-289.4 ps) is not of this
+class, is the same with and without the change, and is left to clock
+repair. With the s3 registers early, the worst of the class is a bank path
+(bank clock about 526 ps, pred about 414 ps). Hold at FF with ``scan_en``
+free, before hold repair, is +0.6 ps from the select registers (to their
+scan successor ``u_quantizer.product_carry_2[33]/SI``, R5 +16.1 ps) and
++13.8 ps into them (R5 -15.9 ps). Setup into their D pins had +401 ps after
+routing in R5, so about +300 ps remains.
+
 Proposed fix
 ------------
 
-1. ``flow/global_place.tcl``: ``-timing_driven``. Tested at placement:
-   class +16.7 to +95.7 ps worst, +41.4 to +126.6 ps median; design WNS
-   +3.85 to +23.68 ps, 180 um2 less area; global placement 62 to 341 s.
-   After the clock tree the class stays +59.6 ps worst (R5: -81.9 ps): the
-   shorter fan-out trees and a smaller skew (-61.5 ps instead of -114 ps)
-   both count, and the design's TNS before clock repair drops from -16,724
-   to -3,487 ps.
-2. ``flow/clock_tree.tcl``: leave the group of ``u_window.u_s3_gate``
-   early instead of padding it to the mean. At the cause of the routed
-   failure (skew -90 ps, 5 BUFx12 of padding). Alone, tested at the clock
-   tree: class -81.9 to +31.5 ps worst, -38.2 to +74.5 ps median; bank
-   paths unchanged. With (1) it did not act; it keeps the class safe if the
-   group comes out early again.
-3. Not tried: duplicating the select registers per bank pair in the RTL
-   (four copies with a keep attribute), which would take two buffer levels
-   off the fan-out. Not proposed: fences for the pred registers (global
-   placement diverges; at detailed placement only they hurt).
+1. ``flow/global_place.tcl`` gets ``-timing_driven``. At placement this
+   takes the class from +16.7 to +95.7 ps worst and from +41.4 to +126.6 ps
+   median, and the design WNS from +3.85 to +23.68 ps with 180 um2 less
+   area. Global placement goes from 62 to 341 s. After the clock tree the
+   class stays at +59.6 ps worst (R5 -81.9 ps), because of the shorter
+   fan-out trees and the smaller skew (-61.5 ps instead of -114 ps), and
+   the design's TNS before clock repair drops from -16,724 to -3,487 ps.
+2. ``flow/clock_tree.tcl`` leaves the group of ``u_window.u_s3_gate`` early
+   instead of padding it to the mean. This acts on the cause of the routed
+   failure (skew -90 ps, 5 BUFx12 of padding). Tested alone at the clock
+   tree, it takes the class from -81.9 to +31.5 ps worst and from -38.2 to
+   +74.5 ps median, with the bank paths unchanged. With (1) it did not act,
+   but it keeps the class safe if the group comes out early again.
+3. Duplicating the select registers per bank pair in the RTL (four copies
+   with a keep attribute) would take two buffer levels off the fan-out. It
+   was not tried. Fences for the pred registers are not proposed, because
+   global placement diverges and at detailed placement only they hurt.
 
-Both changes, against commit ``b8aa252`` (they also apply to the working
-tree, whose ``flow/clock_tree.tcl`` has an uncommitted line further down)::
+The two changes are given against commit ``b8aa252``. They also apply to
+the working tree, whose ``flow/clock_tree.tcl`` has an uncommitted line
+further down::
 
   --- a/flow/global_place.tcl
   +++ b/flow/global_place.tcl
@@ -250,9 +247,9 @@ tree, whose ``flow/clock_tree.tcl`` has an uncommitted line further down)::
 Not run
 -------
 
-The routed result of either change, which comes from the next full run;
-clock repair, global route and hold repair after them; the timing-driven
-placement at 8 threads (the stages repeated at 4 and 8 threads unmodified,
-but timing-driven placement was only run at 4). Both clock tree runs
-carry the working tree's uncommitted move of memory clock drivers, which
-R5 did not have.
+- The routed result of either change, which will come from the next full
+  run, and clock repair, global route and hold repair after them.
+- Timing-driven placement at 8 threads. The unmodified stages repeated at 4
+  and 8 threads, but timing-driven placement was only run at 4.
+- Both clock tree runs carry the working tree's uncommitted move of memory
+  clock drivers, which R5 did not have.

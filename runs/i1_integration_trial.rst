@@ -3,7 +3,7 @@ I1: hand-off views and a four-copy integration trial
 
 Run I1 built the hand-off views from run R5's final database and placed four
 copies of the abstract at a stand-in top level. The database was copied into
-its own build folder, and the views were made there at four threads, with
+its own build folder and the views were made there at four threads, with
 make told not to rebuild the database::
 
     make views-commit BUILD=build/handoff THREADS=4 -o build/handoff/final.odb
@@ -12,20 +12,20 @@ make told not to rebuild the database::
 ``make views`` took 4 min 33 s, of which 40 s went to reading the abstract
 against the layout. The trial took 22 to 25 s.
 
-The abstract
-------------
+Abstract
+--------
 
 R5's abstract was OpenROAD's bloated abstract as written. It obstructed
 every layer from the threshold-voltage layers up to M9 over the whole block,
-the keep-out included, so a monitor placed there met the block's obstructions
-on M1 to M4. Its M8 and M9 obstructions were worse. With them, pdngen cut
-every top strap around the copy, and no block strap was joined at all.
+keep-out included, so a monitor placed there met the block's obstructions
+on M1 to M4. The M8 and M9 obstructions were worse, because with them
+pdngen cut every top strap around the copy and joined no block strap.
 
-``make views`` now rewrites the obstructions of that abstract. Each one below
-M5 is split into four rectangles around the keep-out, and those on M8 and M9
-are dropped, since the block has only its supply straps there and the
-abstract already carries them as pins. The abstract is then read against the
-final layout:
+``make views`` now rewrites these obstructions. Each one below M5 is split
+into four rectangles around the keep-out, and those on M8 and M9 are
+dropped, since the block has only its supply straps there and the abstract
+already carries them as pins. The abstract is then read against the final
+layout. Its pins are unchanged from R5's abstract, line for line.
 
 .. code-block:: text
 
@@ -36,10 +36,8 @@ final layout:
     M9        0    22      231         0  pins only
     Abstract check: PASS
 
-The pins are unchanged from R5's abstract, line for line.
-
-The trial
----------
+Trial
+-----
 
 The trial top is 561.6 x 453.6 um with two R0 and two MY copies, a 20 x 20
 um monitor stand-in (obstructions on M1 to M4, no pins) over each keep-out,
@@ -71,24 +69,24 @@ Pin access                       every pin                  every pin
 Failing inputs
 --------------
 
-Each check was run once on an input it must reject:
+Each check was run once on an input it must reject.
 
-- The abstract check on R5's abstract fails on ten layers and the missing
+- The abstract check fails on R5's abstract with ten layers and the missing
   first line. On a copy of the new abstract without its M6 obstruction it
   fails with 23,465 layout shapes outside the abstract.
-- The trial with ``COPY="u_engine_1 MY 304.884 25.920"`` (half a strap pitch
-  east) fails. pdngen cut 44 top straps around the copy's own straps, and
+- The trial fails with ``COPY="u_engine_1 MY 304.884 25.920"`` (half a strap
+  pitch east). pdngen cut 44 top straps around the copy's own straps, and
   ``check_power_grid`` still reported every shape connected, so only the
-  count of whole straps catches it.
-- The trial with ``COPY="u_engine_2 MX 21.600 241.920"`` fails.
+  count of whole straps catches this case.
+- The trial fails with ``COPY="u_engine_2 MX 21.600 241.920"``.
   ``place_macro`` stops with MPL-0005 on ``dec_data[63]`` (M6), 74 pins are
   off their track, and ``pin_access`` stops with DRT-0073. MX and R180 were
-  then taken out of the integration notes.
-- The trial on R5's abstract fails on the monitors, the straps and
+  then taken out of the Integration notes.
+- The trial fails on R5's abstract at the monitors, the straps and
   ``check_power_grid``.
 - Sign-off's rebuilt check fails when the committed fast model differs
-  (``235.42641 against 229.42641`` after one clock arc was edited) and passes
-  again after ``make views-commit``. These runs used a copy of the
+  (``235.42641 against 229.42641`` after one clock arc was edited) and
+  passes again after ``make views-commit``. These runs used a copy of the
   configuration with ``built`` pointing at this run's folder.
 
 Driving cell on the clock
@@ -97,7 +95,7 @@ Driving cell on the clock
 ``constraints/func.sdc`` already skips the clock port's driving cell when the
 views are written, and the new models equal R5's in every figure. For
 comparison, models were also written from the same database with the BUFx4
-driving cell kept:
+driving cell kept. The table gives the change that the driving cell makes.
 
 ======= ===================== ================== ==================
 Corner  Clock-tree path arcs  Hold checks        Setup checks
@@ -112,18 +110,18 @@ Most checks move by the smaller figure. The clock-to-output arcs move by
 Not checked
 -----------
 
-- ``signoff run signoff/skip_engine.toml --only rebuilt`` fails for now. The
-  views in ``build/flow/views/`` come from the old script, so the LEF differs,
-  while the Liberty figures are equal. It will pass once ``make views`` runs
-  again there.
-- The monitor cannot be wired from outside the block, since the abstract
-  obstructs M1 to M4 around the keep-out and M5 to M7 over it. A separate
-  probe with one copy routed one net from the die edge to a pin in the middle
-  of a stand-in, and the global router stopped with GRT-0116 and 133
+- ``signoff run signoff/skip_engine.toml --only rebuilt`` fails for now.
+  The views in ``build/flow/views/`` come from the old script, so the LEF
+  differs, while the Liberty figures are equal. It will pass once ``make
+  views`` runs again there.
+- The monitor cannot be wired from outside the block, because the abstract
+  obstructs M1 to M4 around the keep-out and M5 to M7 over it. In a separate
+  probe with one copy, one net was routed from the die edge to a pin in the
+  middle of a stand-in, and the global router stopped with GRT-0116 and 133
   overflows (121 on M3, 12 on M4). That probe is not in the repository.
-- The trial top was not routed, and no DRC, LVS, timing or drop analysis was
-  run on it. The grid was checked for connection only.
-- The stand-in has no pins and no supply. The real monitor's abstract was not
-  available.
+- The trial top was not routed, and no DRC, LVS, timing or drop analysis
+  was run on it. The grid was checked for connection only.
+- The stand-in has no pins and no supply. The real monitor's abstract was
+  not available.
 - The abstract check does not read cut layers. It also counts each instance
   over its whole outline on every layer its master draws.
