@@ -166,7 +166,7 @@ $(BUILD)/5_2_detail_route.odb: $(BUILD)/stamps/detail_route
 	$(call run_stage,5_2_detail_route,detail_route)
 	@grep -E "^(Router violations|Antenna|Design area)" $(BUILD)/logs/5_2_detail_route.log
 
-$(BUILD)/stamps/eco: $(BUILD)/5_2_detail_route.odb flow/extract.tcl flow/eco.tcl $(ROUTE_TCL) FORCE
+$(BUILD)/stamps/eco: $(BUILD)/5_2_detail_route.odb flow/extract.tcl flow/eco.tcl flow/flavour_swap.tcl $(ROUTE_TCL) FORCE
 	$(call write_stamp,$(DONT_USE_CELLS))
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
@@ -176,9 +176,9 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	  tail -20 $(BUILD)/logs/5_3_extract.log; exit 1; \
 	fi
 	$(call run_stage,5_3_eco,eco)
-	@grep -E "^(setup|Nothing|Nets with|Neighbours|ECO router|Every signal|Router violations|Design area)" $(BUILD)/logs/5_3_eco.log
+	@grep -E "^(setup|After|Nothing|Nets with|Neighbours|ECO router|Every signal|Router violations|Design area)" $(BUILD)/logs/5_3_eco.log
 
-$(BUILD)/stamps/vt_swap: $(BUILD)/5_3_eco.odb flow/extract.tcl flow/vt_swap.tcl $(ROUTE_TCL) FORCE
+$(BUILD)/stamps/vt_swap: $(BUILD)/5_3_eco.odb flow/extract.tcl flow/vt_swap.tcl flow/flavour_swap.tcl $(ROUTE_TCL) FORCE
 	$(call write_stamp,$(DONT_USE_CELLS))
 
 $(BUILD)/5_4_vt_swap.odb: $(BUILD)/stamps/vt_swap

@@ -1,7 +1,8 @@
 # Timing ECO on the routed database
 #
 # Reads the routed database with its extracted parasitics at the slow, fast and typical
-# corners and repairs what is left: clock pins over the clock slew target, early memory
+# corners and repairs what is left, by flavour swaps first and then: clock pins over the
+# clock slew target, early memory
 # clocks, slew and capacitance, setup, and hold with scan_en free. New and resized cells
 # are legalized with every other cell held, and the nets whose pins changed or moved are
 # routed again. With nothing to repair the database passes through unchanged.
@@ -25,6 +26,7 @@ foreach {corner tag} {slow SS fast FF typical TT} {
 }
 source flow/reports.tcl
 source flow/clock_balance.tcl
+source flow/flavour_swap.tcl
 read_db $build/5_2_detail_route.odb
 set ::clock_tree_built 1
 source constraints/func.sdc
@@ -84,15 +86,24 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "setup %.1f ps, hold %.1f ps (scan_en free), %d slew or capacitance misses" \
   [expr {$setup * 1e12}] [expr {$hold * 1e12}] $electrical]
 
-# On the first full pass this extraction gave the same worst setup and hold slack and the
-# same 22 slew misses as the sign-off run. The margins cover the ECO's own rerouting: in
-# run R5, repaired to 5 and 3 ps here, sign-off found -2.9 and -5.8 ps.
-set setup_margin 8
-set hold_margin 6
+# Flavour swaps come first, since they move no wire: in run R6 they took hold from -3.0
+# to -1.1 ps with 9 cells, where the buffer repair at a 6 ps margin had inserted 202 hold
+# buffers, and the router then needed about 20 minutes an iteration on 410 changed nets.
+# The buffer repair below then works only on what the swaps left, at small margins, since
+# its few rerouted nets move sign-off's figures little.
+set setup_margin 3
+set hold_margin 1
+set faster [::flavour_swap::setup 8]
+set slower [::flavour_swap::hold 3 [expr {min(8.0, [sta::worst_slack_cmd max] * 1e12)}]]
+set setup [sta::worst_slack_cmd max]
+set hold [::flavour_swap::hold_slack]
+puts [format "After %d faster and %d slower cells: setup %.1f ps, hold %.1f ps (scan_en free)" \
+  $faster $slower [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+
 # Memory clocks on the extracted wires. On the first full pass the context memory farthest
 # from the tree came out 22 ps earlier than global routing had estimated (-39.8 ps against
-# the 30 ps limit), so an early memory gets buffers of about 20 ps in front of its clock pin
-# here. (Late memories were not seen; they would need a move up the tree.)
+# the 30 ps limit), so a memory more than 25 ps early gets buffers of about 20 ps in front
+# of its clock pin here. (Late memories were not seen; they would need a move up the tree.)
 lassign [::clock_arrival::measure clk] name pins means
 set early_memories {}
 foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
@@ -100,7 +111,7 @@ foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   set offset [expr {([dict get $arrivals $name slow] - [dict get $means slow]) * 1e12}]
   puts [format "Memory clock %s: %+.1f ps at SS" [get_full_name $cell] $offset]
-  if {$offset < -15} {
+  if {$offset < -25} {
     dict set early_memories [get_full_name $cell] [list $pin [expr {max(1, round(-$offset / 20.0))}]]
   }
 }
