@@ -176,7 +176,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	  tail -20 $(BUILD)/logs/5_3_extract.log; exit 1; \
 	fi
 	$(call run_stage,5_3_eco,eco)
-	@grep -E "^(setup|After|Nothing|Nets with|Neighbours|ECO router|Every signal|Router violations|Design area)" $(BUILD)/logs/5_3_eco.log
+	@grep -E "^(setup|After|Nothing|Left after|Nets with|Neighbours|ECO router|Every signal|Router violations|Design area)" $(BUILD)/logs/5_3_eco.log
 
 $(BUILD)/stamps/vt_swap: $(BUILD)/5_3_eco.odb flow/extract.tcl flow/vt_swap.tcl flow/flavour_swap.tcl $(ROUTE_TCL) FORCE
 	$(call write_stamp,$(DONT_USE_CELLS))

@@ -162,6 +162,15 @@ dict for {cell corners} [port_register_offsets clk] {
 if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrical == 0
     && ![dict size $early_memories] && ![dict size $slew_misses] && ![dict size $port_moves]} {
   puts "Nothing to repair."
+} elseif {![info exists ::env(ECO_BUFFERS)]} {
+  # The router does not finish an incremental route of this read-back database: in run
+  # R5 it held 1,144 violations for 60 iterations, and in R6 it reached 889 within its
+  # first iteration for 24 changed nets and their neighbours, at about 20 minutes an
+  # iteration. So by default the ECO stops at the swaps, and what they leave is for
+  # sign-off to judge. ECO_BUFFERS=1 runs the buffer repair and its reroute.
+  puts [format "Left after the swaps: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses, %d early memories, %d clock slew nets, %d port registers" \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] $electrical [dict size $early_memories] \
+    [dict size $slew_misses] [dict size $port_moves]]
 } else {
   set before [net_pins]
   set masters {}
