@@ -121,8 +121,9 @@ Legal origins above. The abstract has no obstruction on M8 and M9 besides
 these pins, so the top grid and top-level wires can use the space between
 them. The static drop limit of 2% for each rail is shared between the block
 and the top level, since the drops add. The block's own share, fed ideally over its 11 M9 pin
-shapes of each rail at the workload's power (60.8 mW), is 1.15% (8.1 mV,
-run R1), which leaves the top level 0.85%.
+shapes of each rail at the workload's power (59.7 mW at TT), is 1.45% on VDD
+(10.1 mV) and 1.34% on VSS (sign-off of run R6, the release layout), which
+leaves the top level 0.55%.
 
 Clock and timing
 ----------------
@@ -131,8 +132,16 @@ Clock and timing
 into a register and every output comes from one, except ``dec_ready``, which
 acts in the cycle it is seen. The port budgets are counted from the mean clock
 arrival at the block's registers, so the top level balances its clock to that
-mean, which the block's timing views will give. Until then, no figure here
-includes the block's clock latency.
+mean. On the release layout (run R6, extracted) the registers' clock
+arrives 450.6 ps after ``clk`` on average at SS (373.8 to 532.3 ps) and
+275.3 ps at FF (223.8 to 331.6 ps), and the port registers lie within
+-28.9 to +23.6 ps of that mean. The timing views carry this latency in
+their arcs.
+
+Hold inside the block has no margin at FF: sign-off reads +0.02 ps, into
+window bank 1's write data, and +5.7 ps at SS. Blocks timed flat inside a
+top level have read 4 to 6 ps worse than alone, so the top level must time
+the block flat, or with its own hold margin, before it relies on the views.
 
 Scan
 ----
@@ -156,7 +165,7 @@ from constraints without a driving cell on ``clk``, which would otherwise be
 counted into every arc. On run R5's final database, a BUFx4 driving ``clk``
 would add 6 to 7 ps at FF and 14 to 17 ps at SS to the clock arcs and the
 hold checks, and take about as much off the setup checks (run I1). The views
-have not been built from a signed-off layout yet.
+are built from the signed-off layout of run R6.
 
 The abstract starts as OpenROAD's bloated abstract, which obstructs every
 layer the block uses over its whole area. ``make views`` then opens the
@@ -174,7 +183,6 @@ abstract at a stand-in top level with a monitor stand-in over each keep-out
 and a top M8 and M9 grid, and checks placement, supply connection and pin
 access (run I1).
 
-The block's last hold repair (the ECO stage) keeps a margin of 3 ps at the
-fast corner. The block is flat: it holds no hardened block of its own, so
+The block is flat: it holds no hardened block of its own, so
 there is no hierarchy inside it to time flat. Flat timing of the block inside
 the top level has not been run.

@@ -125,3 +125,9 @@ Not checked
   not available.
 - The abstract check does not read cut layers. It also counts each instance
   over its whole outline on every layer its master draws.
+
+On run R6's abstract (commit ``7ebbf08``, ``make integration THREADS=4``)
+the trial passes as well: every copy on track, 0 monitor clashes, 38 top
+straps crossing each copy whole, every VDD and VSS shape and copy pin
+connected, 3,436 signal pin shapes on their tracks, and an access point on
+every signal pin.

@@ -25,6 +25,7 @@ R5    934082f   GDS, sign-off   -2.9      -2.9        -5.8 (FF) 0        1,144 2
 C3    71a23f6   R5 analysis     -35.2     -692        -11.1(FF) --       --    --         --      R5 routed: estimate against extraction, fitted RC
 C4    ee41825   detailed place  +23.7     0           +11.9     not run  --    21,953     --      timing-driven placement, platform RC, 4 threads
 I1    ee41825   integration     --        --          --        --       --    --         --      four copies of R5's abstract, R0 and MY; passes
+R6    7ebbf08   GDS, sign-off   +8.4      0           +0.02(FF) 0        0     23,187     71,240  fitted RC, margins 27/13, swap-only ECO; PASS
 ===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
 
 Cells are synthesized cells for P1 and placed cells (taps left out) for P2

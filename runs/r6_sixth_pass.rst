@@ -83,3 +83,42 @@ was not found. Since the full detailed route of the same layout ends clean,
 the stage now stops after the swaps unless ``ECO_BUFFERS=1`` is given, and
 what the swaps leave goes to sign-off (commit ``1034ca5``).
 
+
+Final stages and sign-off
+-------------------------
+
+With the swaps only (commit ``1034ca5``), the ECO stage took 171 s and left
+setup +7.9 ps and hold -1.1 ps (scan_en free, on the flow's function
+constraints, at ``scan_in[0]`` into the first flop of chain 0). The VT-swap
+stage found nothing more to swap, and the finish stage placed 489,032
+fillers (71,240 cells, 6,070 taps, 23,187 um2, 6.5% SLVT). ``make signoff
+RECORD=1 THREADS=8`` then built the views (3.5 minutes), and the sign-off
+run's first pass failed only on the two pending rows for setup and hold,
+under which nothing failed any more. With the rows removed (commit
+``7ebbf08``) the whole run gave SIGNOFF PASS (runs/r6_signoff.txt):
+
+=================================== ====================== ======================
+Sign-off                            R5                     R6
+=================================== ====================== ======================
+verdict                             FAIL                   PASS, 29 groups
+setup, SS                           -2.9 ps                +8.4 ps
+hold, FF (both modes)               -5.8 ps                +0.02 ps
+hold, SS and TT                     +8.4, +7.1 ps          +5.7, +10.9 ps
+clock slew, TT                      53.6 ps                50.5 ps
+port skew, SS                       26.0 ps                28.9 ps
+static drop, VDD and VSS            1.16%, 1.01%           1.45%, 1.34%
+power on the workload, TT           60.7 mW                59.7 mW
+wire                                540,763 um             457,565 um
+router's own final count            1,144 (ECO)            0 (detailed route)
+=================================== ====================== ======================
+
+The flow's scan_in[0] hold miss of -1.1 ps is not one in sign-off, which
+times scan inputs in shift mode with the shift constraints. The project's
+own checks pass, with the margin loop at +225.3 ps on the extraction and
+the clock report's memory clocks within 30 ps at both corners.
+
+What stayed unchecked: the hold slack at FF is +0.02 ps, so any change of
+the layout or of the top level's timing can break it, and flat timing inside
+the top level was not run. The buffer ECO's incremental route did not
+converge twice and its cause was not found. The detailed route took 2 h 3
+min, longer than R5's 1 h 52 min on the same machine kind.

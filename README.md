@@ -9,25 +9,21 @@ accumulates energy minus lambda times rate into the 8x8 margin. It is flat on
 ASAP7 at 1.0667 GHz (937.5 ps) at SS, with ten SRAM macros, and is hardened
 once and placed four times.
 
-**Status: not signed off.** The figures below come from run R5 (RTL of
-commit `bd17ad6`, flow of commit `934082f`) unless a row names another run.
-R5 rebuilt everything in an empty build folder on a new checkout: `make
-final THREADS=8`, then `make signoff RECORD=1 THREADS=8`, with nothing edited
-between them, so it is one `make signoff` from a clean checkout. The
-whole, recorded `signoff` run (runs/r5_fifth_pass.rst, runs/r5_signoff.txt,
-runs/signoff.csv) gives **SIGNOFF FAIL**: 24 groups pass, among them
-structure, rtl, equivalence, gate-level simulation, DRC, LVS, routing,
-grid and power; ir, clocks, electrical and record failed only because their
-pending rows had nothing left to fail (static IR drop, clock slew at TT,
-slew and the record are now met, and the rows are gone); open on the
-pending list: slack, with setup -2.9 ps at SS on one endpoint and hold
--5.8 ps at FF on three. Beyond what sign-off judges, two misses stand: the
-ECO stage's router left **1,144 violations** (signoff's DRC, on 92 of 456
-windows, did not flag them), and window bank 4's clock is +33.7 ps from
-the registers' mean at SS against the 30 ps limit (the project's clock
-report fails). The ECO stage now routes every net again after its repair
-(commit `0a29072`), which has not yet run. The first full pass (run R1,
-commit `51f6e7d`) and the passes since are described in runs/.
+**Status: signed off, SIGNOFF PASS** (run R6, commit `7ebbf08`). The
+figures below come from run R6 unless a row names another run. R6 rebuilt
+every stage from an empty flow folder with `make final THREADS=8` (started
+at commit `97d61d7`); the ECO, VT-swap and finish stages were then redone at
+commit `1034ca5` with every earlier stage's inputs unchanged, and `make
+signoff RECORD=1 THREADS=8` at commit `7ebbf08` built the views and ran the
+whole `signoff` command and the project's own checks. Since every stage is
+redone on the content of its inputs, that is one `make signoff` from a clean
+checkout at `7ebbf08`. Sign-off gives **SIGNOFF PASS** with 29 groups
+passing and the pending list empty (runs/r6_sixth_pass.rst,
+runs/r6_signoff.txt, runs/signoff.csv), and `scripts/own_checks.sh`
+passes. The flow took 2 h 46 min at eight threads (2 h 3 min of it detailed
+routing) and the sign-off run and own checks about 20 minutes more. Release
+1.0 is described in doc/release.rst. The passes before R6 are described in
+runs/.
 
 RTL freeze: the RTL was frozen at commit `0988112`, with the outline that
 54% starting utilization gave: die 234.468 x 180.360 um, 42,288.6 um2 (core
@@ -38,60 +34,61 @@ four modules are now declared packed (commit `bd17ad6`; see
 runs/index.rst). On that RTL the `rtl` and `equiv` checks pass on
 a synthesised netlist (7 of 7 and 6 of 6), and design, bench, coverage and
 mutants pass; the change was not proved equal to the old RTL by a tool.
-Runs R3 and R5 routed it, and the `rtl` check passes on both layouts. Synthesis gives
-58,860 cells (58,501 before; the sign-off run counts 58,850); `make ci` on a clean clone of it (run P5) places 60,903 cells at
-11.2% SLVT with WNS +3.9 ps, TNS 0 and hold +11.9 ps, and passes the
-floorplan check 7 of 7. Later RTL changes need a
+Runs R3, R5 and R6 routed it, and the `rtl` check passes on their layouts.
+Synthesis gives 58,860 cells (the sign-off run counts 58,850). `make ci` on
+a clean clone at commit `fa6ea17` placed them (timing-driven, with the fitted
+layer RC) at WNS +7.5 ps, TNS 0 and hold +12.0 ps, 22,021 um2 and 7.0% SLVT,
+passed the floorplan check 7 of 7, and took 14 min 53 s at seven threads on a
+loaded machine. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-![Layout of run R5 after its ECO, flops coloured by unit, router violations in yellow](doc/figures/layout_r5.png)
+![Layout of run R6, flops coloured by unit](doc/figures/layout_r6.png)
 
-*Layout of run R5, final database after the ECO. Flops are coloured by
-unit, other cells grey, on a black ground; the eight window banks sit in
-two rows on the west side with the keep-out (red) between them, and the
-two context memories stand on the east edge. Each yellow square marks one
-of the 1,144 violations that the ECO stage's router left; they lie where
-the ECO rerouted nets, thickest in the descriptor store (blue, south).
-Drawn by `scripts/dump_placement.tcl` and `scripts/layout_picture.py`
-(with the router's report `5_3_eco_drc.rpt`) from the final database of
-the sign-off run above. R1's and R3's pictures are in `doc/figures/`.*
+*Layout of run R6, final database. Flops are coloured by unit, other cells
+grey, on a black ground. The eight window banks sit in two rows on the west
+side with the keep-out (red) between them, and the two context memories
+stand on the east edge. Timing-driven placement leaves a strip between the
+logic and the context memories free. Drawn by `scripts/dump_placement.tcl`
+and `scripts/layout_picture.py` from the final database of the sign-off run
+above. Earlier runs' pictures are in `doc/figures/`.*
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | nine bench runs pass on RTL; gatesim 18 of 18 on the synthesised and final netlists; coverage 100% of lines and branches; mutants 100% caught | R5 sign-off | met |
-| RTL to layout | final netlist matches the RTL | rtl (7 proofs) and equiv (6 of 6) pass; 10 of 37,878 compare points rest on random cycles | R5 sign-off | met |
-| Throughput | at most 384 cycles per CTU | 384 (`row_cycles` 23,093 for 60 CTUs) | R5 sign-off | met |
-| Setup, SS, 937.5 ps | slack >= 0, extracted | -2.9 ps on 1 of 25,305 endpoints (R3 without an ECO: -37.8 ps) | R5 sign-off | open |
-| Hold, all corners, both modes | slack >= 0, extracted | -5.8 ps at FF on 3 endpoints, the inputs of window bank 4, whose clock is late; +8.4 ps at SS, +7.1 ps at TT | R5 sign-off | open |
-| Slew | Liberty's 320 ps | no pin over (R3: 27) | R5 sign-off | met |
-| Port registers | within 5% of the period of the mean (sign-off) | port skew 26.0 ps (limit 46.9) | R5 sign-off | met |
-| Memory clocks | within 30 ps of the registers' mean | -11.2 to +33.7 ps at SS: window bank 4 is 3.7 ps over, after the ECO's clock slew buffer at its pin | R5, `scripts/clock_report.tcl` | open |
-| Clock slew at TT | at most 60 ps | 53.6 ps worst (R3: 69.9 ps) | R5 sign-off | met |
-| Scan shift, 100 MHz | eight chains | eight chains of 1,533 to 1,534 flops, flushed on the final netlist; shift-mode setup +5.5 ns | R5, `scripts/scan_flush.sh`, sign-off | met |
+| Function | bit-exact against the reference model | nine bench runs pass on RTL; gatesim 18 of 18 on the synthesised and final netlists; coverage 100% of lines and branches; mutants 100% caught | R6 sign-off | met |
+| RTL to layout | final netlist matches the RTL | rtl (7 proofs) and equiv (6 of 6) pass | R6 sign-off | met |
+| Throughput | at most 384 cycles per CTU | 384 (`row_cycles` 23,093 for 60 CTUs) | R6 sign-off | met |
+| Setup, SS, 937.5 ps | slack >= 0, extracted | +8.4 ps (R5: -2.9 ps); shift mode +5.5 ns | R6 sign-off | met |
+| Hold, all corners, both modes | slack >= 0, extracted | +0.02 ps at FF (window bank 1's write data), +5.7 ps at SS, +10.9 ps at TT | R6 sign-off | met, no margin |
+| Slew, capacitance | Liberty's 320 ps and limits | no pin over; worst 283.8 ps | R6 sign-off | met |
+| Port registers | within 5% of the period of the mean (sign-off) | port skew 28.9 ps at SS (limit 46.9) | R6 sign-off | met |
+| Memory clocks | within 30 ps of the registers' mean | within 30 ps at SS and FF; port registers -28.9 to +23.6 ps | R6, `scripts/clock_report.tcl` | met |
+| Clock slew at TT | at most 60 ps | 50.5 ps worst (R5: 53.6 ps) | R6 sign-off | met |
+| Scan shift, 100 MHz | eight chains | eight chains of 1,533 to 1,534 flops, flushed on the final netlist | R6, `scripts/scan_flush.sh` | met |
 | No unknown control output after reset | four-state run | passes | `scripts/xcheck.sh` (Icarus) | met on RTL |
-| Size | about 50,000 placed cells | 58,850 synthesized, 72,491 placed at `KEPT_COEFFS` = 6 | R5 sign-off, `flow/finish.tcl` | over the estimate, see below |
-| SLVT share | at most 32% of cells | 10.4% of 72,491 | R5, `scripts/check_floorplan.py` | met |
-| Outline | 1.3:1, 54% starting utilization | 234.468 x 180.360 um die, 54.08% | R5 | met, frozen |
-| Keep-out | 20 x 20 um, no cells, no M1 to M4 | no cell and no M1 to M4 shape inside, routed | R5, `scripts/check_floorplan.py` | met |
-| Pins | streams west, decisions east | as specified | R5 | met |
-| Signal and supply layers | signals M2 to M7, supplies to M9 | routing check passes with top layer M7 and supplies M9 | R5 sign-off | met |
-| Static IR drop | 2% per rail | VDD 1.16%, VSS 1.01% (R3: VSS 2.51%, before the grid's halo of 2.1 um) | R5 sign-off | met |
-| DRC, LVS | clean | sign-off's DRC passes (92 of 456 windows; 51,966 markers under 20 rules that stock blocks break too, not judged); LVS passes (memories as black boxes); but the ECO stage's router reported 1,144 violations in its own check | R5 sign-off; R5 ECO log | open |
-| Power | reported | 60.7 mW on the workload, 41.5 mW of it the memories' Liberty power | R5 sign-off | reported |
+| Size | about 50,000 placed cells | 58,850 synthesized, 71,240 placed at `KEPT_COEFFS` = 6; the plan's corrected estimate for this design is about 72,500 (Size in the plan) | R6 sign-off, `flow/finish.tcl` | over the requirements' estimate |
+| SLVT share | at most 32% of cells | 6.5% of 71,240 | R6, `scripts/check_floorplan.py` | met |
+| Outline | 1.3:1, 54% starting utilization; die at most 42,289 um2 | 234.468 x 180.360 um die (42,288.6 um2), 54.08% | R6 sign-off (goals) | met, frozen |
+| Keep-out | 20 x 20 um, no cells, no M1 to M4 | no cell and no M1 to M4 shape inside, routed | R6, `scripts/check_floorplan.py` | met |
+| Pins | streams west, decisions east | as specified | R6 | met |
+| Signal and supply layers | signals M2 to M7, supplies to M9 | routing check passes with top layer M7 and supplies M9 | R6 sign-off | met |
+| Static IR drop | 2% per rail | VDD 1.45%, VSS 1.34% | R6 sign-off | met |
+| DRC, LVS | clean | detailed route ends at 0 router violations (its own full count); sign-off's DRC passes (92 of 456 windows; 48,998 markers under 18 rules that stock blocks break too, not judged); LVS passes (memories as black boxes) | R6 | met |
+| Margin loop | one cycle | +225.3 ps at SS, extracted, propagated clock | R6, `scripts/margin_loop.tcl` | met |
+| Power | reported | 59.7 mW on the workload at TT | R6 sign-off | reported |
 
-The size estimate of 50,000 cells is missed at the smallest `KEPT_COEFFS` the
-architecture accepts (6). About 12,300 flops hold the vector store, the
-per-QP skip offsets, the fill buffer and the FIFOs, which the plan makes
-registers; at six coefficients `KEPT_COEFFS` is the nearest the design can
-come.
+The requirements' size estimate of about 50,000 placed cells is missed at the
+smallest `KEPT_COEFFS` the architecture accepts (6). About 12,300 flops hold
+the vector store, the per-QP skip offsets, the fill buffer and the FIFOs,
+which the plan makes registers, and hold buffers are the largest kind added
+by the flow (8,507 in R5; Size in the plan gives the growth by kind and
+unit). Nothing was padded or cut.
 
-The project's own checks on R5's final layout (`scripts/own_checks.sh`):
-the four-state reset check, the scan flush of all eight chains, the margin
-loop and the floorplan check (7 of 7, with the routed keep-out) pass; the
-clock report fails, with window bank 4's clock at +33.7 ps from the
-registers' mean at SS (limit 30 ps).
+The project's own checks on R6's final layout (`scripts/own_checks.sh`) all
+pass: the four-state reset check, the scan flush of all eight chains, the
+margin loop on the extraction, the floorplan check (7 of 7, with the routed
+keep-out) and the clock report.
 
 ## What is here
 
@@ -105,7 +102,8 @@ registers' mean at SS (limit 30 ps).
 | `flow/` | synthesis settings and the Tcl stages from floorplan to the final layout |
 | `scripts/` | own checks (floorplan and scan, margin loop, scan flush, four-state reset, clock report, `own_checks.sh`), a bad-input probe, layout picture |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | plan, interface, design review, integration notes |
+| `views/` | hand-off abstract LEF and Liberty models, written by `make views` and held by sign-off |
+| `doc/` | plan, interface, design review, integration notes, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
@@ -130,10 +128,12 @@ Outside CI:
 
 | Command | What it builds or runs |
 |---|---|
-| `make final` | clock tree, clock repair, global and detailed route, ECO on the extracted layout, fill, `final.odb`, `final.v`, `final.gds` |
+| `make final` | clock tree, clock repair, global and detailed route, ECO and VT swaps on the extracted layout, fill, `final.odb`, `final.v`, `final.gds` |
 | `make views` | the hand-off views in `build/flow/views/`: LEF, Liberty at SS, TT and FF (one session a corner), SPEF, SDC, netlist, GDS |
 | `make signoff` | all of the above from a clean checkout, then the whole `signoff` run and `scripts/own_checks.sh` (`RECORD=1` records the figures) |
 | `make own-checks` | the project's own checks on the final layout |
+| `make views-commit` | copies the built LEF and Liberty models to `views/` |
+| `make integration` | four copies of the committed abstract at a stand-in top level (run I1) |
 
 The project's own checks, each seen to fail on a bad input and failing when
 it cannot run: the four-state reset simulation (`scripts/xcheck.sh`), the
@@ -147,31 +147,30 @@ database, where bank 1 stood at -32.9 ps).
 
 ## Closed and open
 
-Figures from run R5 (flow of commit `934082f`); later commits change the
-ECO stage and the docs only.
+Figures from run R6 (sign-off at commit `7ebbf08`).
 
-Closed, on R5's layout: the function (RTL, synthesised and final
-netlists), RTL to layout (rtl and equiv), throughput, structure, LVS,
-routing, slew, clock slew at TT, the port registers' clock skew, static IR
-drop on both rails, the floorplan, pin and layer targets, the outline
-(frozen with the RTL), the recorded sign-off run (`runs/signoff.csv`), the
-hand-off views (`make views`, one session a corner) and `make signoff`
-from a clean checkout (run R5).
+Closed: every check of the `signoff` command (SIGNOFF PASS, pending list
+empty), among them the function on RTL, synthesised and final netlists, RTL
+to layout, setup and hold in both modes at SS, TT and FF, slew and
+capacitance, clock slew at TT, port skew, static IR drop, DRC, LVS, routing,
+the grid, the outline goal and the rebuilt views; the project's own checks
+(reset, scan flush, margin loop, floorplan, memory clocks); the detailed
+route's own count at zero; the hand-off views and the four-copy integration
+trial (run I1); `make signoff` from a clean checkout in about three hours.
 
-Open, with the cause of each in `signoff/pending` and runs/:
-- the ECO stage's routing: it rerouted 3,620 nets among the routed wires
-  and stopped improving at 1,144 router violations, 502 of them against
-  the supply rails on M1 and M2; it wrote the database with them, and
-  sign-off's DRC, which samples 92 of 456 windows and leaves 20 rules
-  unjudged, did not flag them. The stage now routes every signal net again
-  from its guides after the repair (commit `0a29072`), as the full detailed
-  route did cleanly in R3 and R5, at about 1 h 52 min; not yet run.
-- setup -2.9 ps at SS (one endpoint) and hold -5.8 ps at FF (three
-  endpoints into window bank 4): the rerouting cost the repair's margins of
-  5 and 3 ps.
-- window bank 4's clock: +33.7 ps from the mean at SS (limit 30 ps). The
-  ECO cured its clock pin's slew (85.1 ps at TT, 52 um from its delay
-  buffer) with a buffer at the pin, which added about 39 ps; moving the
-  delay buffer to the pin is the next change to the stage's clock slew
-  repair, not yet made.
-- size: 72,491 placed cells against about 50,000 planned.
+Open or weak, none of them judged by sign-off:
+- hold at FF has no margin: +0.02 ps into window bank 1's write data. Flat
+  timing of the block inside the top level has not been run, and blocks
+  have read 4 to 6 ps worse there than alone.
+- the ECO stage cannot insert buffers: the router does not finish an
+  incremental route of the read-back routed database (R5: 1,144 violations
+  held for 60 iterations; R6: 889 within its first 20-minute iteration for
+  24 changed nets), and the cause was not found. The stage therefore swaps
+  flavours only, unless `ECO_BUFFERS=1` is given, and closure rests on the
+  stages before routing (runs C3, C4, R6).
+- the monitor cannot be wired from outside the block: the abstract
+  obstructs M1 to M4 around the keep-out and M5 to M7 over it (run I1).
+- size: 71,240 placed cells against the requirements' estimate of about
+  50,000.
+- the memories have a typical timing view only, so every slack through
+  them is an estimate.
