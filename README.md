@@ -36,10 +36,10 @@ a synthesised netlist (7 of 7 and 6 of 6), and design, bench, coverage and
 mutants pass; the change was not proved equal to the old RTL by a tool.
 Runs R3, R5 and R6 routed it, and the `rtl` check passes on their layouts.
 Synthesis gives 58,860 cells (the sign-off run counts 58,850). `make ci` on
-a clean clone at commit `fa6ea17` placed them (timing-driven, with the fitted
-layer RC) at WNS +7.5 ps, TNS 0 and hold +12.0 ps, 22,021 um2 and 7.0% SLVT,
-passed the floorplan check 7 of 7, and took 14 min 53 s at seven threads on a
-loaded machine. Later RTL changes need a
+a clean clone at commit `7ebbf08` with an empty HOME placed them
+(timing-driven, with the fitted layer RC) at WNS +7.5 ps, TNS 0 and hold
++12.0 ps, 22,021 um2 and 7.0% SLVT, passed the floorplan check 7 of 7, and
+took 11 minutes at six threads on a loaded machine. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 ![Layout of run R6, flops coloured by unit](doc/figures/layout_r6.png)
