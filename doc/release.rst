@@ -72,8 +72,8 @@ groups pass, with frozen, antenna, levels, faults and record not
 applicable) and the project's own checks: the four-state reset check, the
 scan flush of all eight chains on the final netlist, the margin loop on the
 extraction, the floorplan check and the clock report. ``signoff run
---release`` was run on the same build afterwards (runs/r6_sixth_pass.rst
-gives its verdict). Sign-off's DRC read 92 of the die's 456 windows, and
+--release`` on the same build afterwards also gives SIGNOFF PASS (30 groups,
+its record check holding the committed figures to the run's, 16 of 16). Sign-off's DRC read 92 of the die's 456 windows, and
 48,998 markers in 18 rules that stock blocks break too were not judged.
 ``make integration`` passes on R6's abstract. The layout was not timed flat
 inside a top level, and the trial top was not routed.

@@ -112,6 +112,10 @@ wire                                540,763 um             457,565 um
 router's own final count            1,144 (ECO)            0 (detailed route)
 =================================== ====================== ======================
 
+``signoff run --release`` on the same build (commit ``57d3f44``, documents
+only since ``7ebbf08``) also gives SIGNOFF PASS, with 30 groups passing and
+its record check holding runs/signoff.csv to the run's figures (16 of 16).
+
 The flow's scan_in[0] hold miss of -1.1 ps is not one in sign-off, which
 times scan inputs in shift mode with the shift constraints. The project's
 own checks pass, with the margin loop at +225.3 ps on the extraction and
