@@ -20,7 +20,8 @@ redone on the content of its inputs, that is one `make signoff` from a clean
 checkout at `7ebbf08`. Sign-off gives **SIGNOFF PASS** with 29 groups
 passing and the pending list empty (runs/r6_sixth_pass.rst,
 runs/r6_signoff.txt, runs/signoff.csv), and `scripts/own_checks.sh`
-passes. The flow took 2 h 46 min at eight threads (2 h 3 min of it detailed
+passes. `signoff run --release` on the same build also gives SIGNOFF PASS
+(30 groups). The flow took 2 h 46 min at eight threads (2 h 3 min of it detailed
 routing) and the sign-off run and own checks about 20 minutes more. Release
 1.0 is described in doc/release.rst. The passes before R6 are described in
 runs/.
