@@ -70,18 +70,19 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	@sed -n '/Printing statistics/,$$p' $(ORFS_WORK)/reports/asap7/skip_engine/base/synth_stat.txt | grep -E "cells$$|Chip area"
 
 # Floorplan and power grid
-$(BUILD)/stamps/floorplan: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_TCL) FORCE
+$(BUILD)/stamps/floorplan: $(BUILD)/1_synth.v flow/floorplan.tcl flow/corridor.tcl $(FLOW_TCL) FORCE
 	$(call write_stamp,$(DONT_USE_CELLS))
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/floorplan
 	$(call run_stage,2_1_floorplan,floorplan)
-	@grep -E "^(Die|Cells|Utilization|Context)" $(BUILD)/logs/2_1_floorplan.log
+	@grep -E "^(Die|Cells|Utilization|Context|Corridor)" $(BUILD)/logs/2_1_floorplan.log
 
-$(BUILD)/stamps/power_grid: $(BUILD)/2_1_floorplan.odb flow/power_grid.tcl $(FLOW_TCL) FORCE
+$(BUILD)/stamps/power_grid: $(BUILD)/2_1_floorplan.odb flow/power_grid.tcl flow/corridor.tcl $(FLOW_TCL) FORCE
 	$(call write_stamp)
 
 $(BUILD)/2_2_power_grid.odb: $(BUILD)/stamps/power_grid
 	$(call run_stage,2_2_power_grid,power_grid)
+	@grep -E "^(Grid|Corridor obstruction)" $(BUILD)/logs/2_2_power_grid.log
 
 # Scan flops, placement and scan chains
 $(BUILD)/stamps/scan: $(BUILD)/2_2_power_grid.odb flow/scan_replace.tcl $(FLOW_TCL) FORCE
@@ -210,7 +211,7 @@ final: $(BUILD)/final.odb
 # Hand-off views: LEF, Liberty at each corner (one session each), netlist, SPEF, SDC, GDS
 VIEWS = $(BUILD)/views
 
-$(BUILD)/stamps/views: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc FORCE
+$(BUILD)/stamps/views: $(BUILD)/final.odb flow/views.tcl flow/corridor.tcl constraints/func.sdc FORCE
 	$(call write_stamp)
 
 $(VIEWS)/skip_engine_typical.lib: $(BUILD)/stamps/views
@@ -237,7 +238,8 @@ views-commit: $(VIEWS)/skip_engine_typical.lib
 	@mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
-# Four copies at a stand-in top level, from the committed abstract. Outside CI.
+# Four copies at a stand-in top level, from the committed abstract, with the monitor
+# stand-ins wired from the die edge through the corridor. Outside CI.
 ABSTRACT ?= views/skip_engine.lef
 integration: $(ABSTRACT)
 	@mkdir -p $(BUILD)/integration

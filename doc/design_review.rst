@@ -141,3 +141,73 @@ Second reading
      - The fallback is removed. If the upright memories do not fit, a larger
        ``KEPT_COEFFS`` is chosen.
      - floorplan stage report; the floorplan check rejects R90 and R270
+
+Monitor corridor
+----------------
+
+Release 1.0 left the monitor over the keep-out without a way in for its
+wires. Before any flow run, the planned corridor was read against release
+1.0's floorplan, grid, abstract and integration scripts. Coordinates are R0,
+in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A corridor over the whole keep-out (x 83.787 to 103.787) takes M5 to
+       M7 from 13.5 um of the second upper pair's pin channel (x 82.32 to
+       97.32), where the window read path's row rotation sits.
+     - high
+     - The corridor runs over the upper east bank only, from 0.68 um east of
+       its pin shapes (x 98.024) to the keep-out's east edge, north to the
+       block's pin-free north edge.
+     - floorplan stage (FLW-0006 below 0.68 um), the floorplan check's
+       monitor corridor section, and run R7's placement and global route
+       against R6
+   * - M2
+     - At x 97.32 to 103.787 the keep-out and the bank close M1 to M4.
+       Opening M5 to M7 as well leaves the block no vertical layer there and
+       takes about 1,390 M6 tracks beside the select registers.
+     - medium
+     - The top gets M7 along the strip. M5 and M6 open only over the patch
+       where the strip lies over the keep-out, so that the top can drop onto
+       the monitor's M4.
+     - run R7's global route overflow and window read class
+   * - M3
+     - Corridor obstructions made before ``pdngen`` cut the M5 pairs over
+       the keep-out and the M7 pair in the strip, and the views script took
+       the keep-out as the only obstruction.
+     - high
+     - The obstructions are made after the grid, whose stage checks the
+       straps over the keep-out and the strip and the via stacks of the pin
+       channel's rails. The views script finds the keep-out by its placement
+       blockage.
+     - grid stage (FLW-0050, seen failing with the obstructions moved ahead
+       of ``pdngen``), static drop at sign-off
+   * - M4
+     - Over the keep-out the M5 pairs sit 5.01, 10.41 and 15.81 um from its
+       west edge in R0 and 3.88, 9.28 and 14.68 um in MY with the nets
+       swapped, and the keep-out's corner is off the M4 and M5 tracks, so no
+       one set of monitor pins fits both orientations.
+     - medium
+     - The monitor is placed in its copy's orientation. Its pins lie on M4 in
+       the patch, and the Integration notes give their phases from its
+       origin.
+     - ``make integration`` routes every stand-in pin of R0 and MY copies
+       (run I2)
+   * - M5
+     - Top wires in the corridor run up to 71 um beside block wires that
+       neither extraction sees, while hold at FF has +0.02 ps. The monitor's
+       current through the block's straps is not in the block's drop.
+     - medium
+     - Block wires keep two tracks clear of the corridor on its layers. The
+       monitor is fed from the top through the corridor, so its current
+       never flows in the block's grid.
+     - the floorplan check on the routed layout (no block wire within two
+       tracks), the release's sign-off drop, Integration notes

@@ -76,7 +76,8 @@ place it with ``place_macro -allow_overlap``, and ``check_placement``
 accepts the overlap. The block has no cells in the keep-out and no wires on
 M1 to M4, and its abstract leaves the keep-out open on M1 to M4 and the layers
 below them, so the monitor may use M1 to M4 there. M5 to M7 stay obstructed
-over it, and the block's M8 and M9 straps cross it.
+over it except in the corridor below, and the block's M8 and M9 straps cross
+it.
 
 =========== ========================================= ===========================
 Orientation Keep-out from the copy's origin (um)      Centre
@@ -85,11 +86,74 @@ R0          x 83.787 to 103.787, y 89.198 to 109.198  40% of width, 55% of heigh
 MY          x 130.681 to 150.681, y 89.198 to 109.198 60% of width, 55% of height
 =========== ========================================= ===========================
 
-Note that the keep-out is closed on every side: the abstract obstructs M1 to
-M4 all around it and M5 to M7 above it, so a top-level wire cannot reach the
-monitor from outside the block. In run I1, one net from the die edge to a pin
-of a monitor stand-in was left with 133 overflows on M3 and M4 by the global
-router. A way in for the monitor's wires is still to be found.
+Monitor corridor
+~~~~~~~~~~~~~~~~
+
+The monitor's wires reach it through a corridor that runs from the
+keep-out's south edge to the block's north edge, which has no pins. It lies
+over the upper east window bank, east of the bank's pin column, and ends at
+the keep-out's east edge, so that the pin channel west of it keeps M5 to M7
+for the window read path. Along the corridor the top may use M7. Over the
+patch where the corridor lies on the keep-out, it may also use M5 and M6, to
+drop onto M4 inside the keep-out. Only vertical layers run along the strip,
+and M6 stays with the block for its east-west traffic and clock wires.
+
+=========== =========================== ======================= ===========
+Orientation Corridor x (um)             y (um)                  Layers
+=========== =========================== ======================= ===========
+R0          98.024 to 103.787           89.198 to 180.360       M7
+R0 patch    98.024 to 103.787           89.198 to 109.198       M5 to M7
+MY          130.681 to 136.444          89.198 to 180.360       M7
+MY patch    130.681 to 136.444          89.198 to 109.198       M5 to M7
+=========== =========================== ======================= ===========
+
+Coordinates count from the copy's origin. The corridor is 5.763 um wide
+(90 M7 tracks), because its west edge keeps 0.68 um from the bank's pin
+shapes and its east edge is the keep-out's. The block's own supply straps
+stay inside it: an M7 pair at x 100.088 to 101.400 (R0) along the whole
+strip, and over the patch an M5 pair at x 99.600 to 99.912 and the M6 straps
+that cross the keep-out. The abstract obstructs these shapes and their vias
+and leaves the rest of the corridor open. Block signal and clock wires keep
+two tracks of their layer away from the corridor on M5 to M7, so that a top
+wire in the corridor has at least two tracks of space or a supply strap
+beside it. Neither extraction sees coupling between top and block wires, and
+this spacing keeps it small. The floorplan check holds the routed layout to
+it.
+
+Monitor pins and supply
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements give neither the monitor's pins nor its current. The
+integration trial (run I2) assumes eight signal pins and a supply pair, all
+on M4 inside the patch, and 0.2 mA on each rail. A monitor built to the
+phases below fits every legal copy. It is placed in its copy's orientation
+(R0 over an R0 copy, MY over an MY copy), with its origin at the keep-out's
+lower left corner, so that its pins stay in the patch. Its pins lie on the
+top's M4 tracks, which run 0.046 um + k x 0.048 um above its origin in both
+orientations, because every legal origin lies on the 0.048 um grid and MY
+mirrors in x only. In the monitor's own frame the patch is x 14.213 to
+20.000 um (R0 frame, y 0 to 20 um).
+
+======== ================ ================================== ==========
+Pin      x (um)           Centre y (um) and M4 track k       Width (um)
+======== ================ ================================== ==========
+sig[0:5] 14.237 to 20.000 1.102 + 1.92 n, k = 22 + 40 n      0.024
+VSS      17.713 to 19.900 12.142, k = 252                    0.120
+VDD      17.713 to 19.900 14.158, k = 294                    0.120
+sig[6:7] 14.237 to 20.000 16.462 and 18.382, k = 342 and 382 0.024
+======== ================ ================================== ==========
+
+Signal wires come down the corridor on M7 and drop onto the pins in the
+patch. The monitor's supply does not use the block's straps. With the top
+grid laid as in Legal origins, one top M8 pair crosses every keep-out, VSS
+at 11.362 to 12.962 um and VDD at 13.362 to 14.962 um above the monitor's
+origin, and a via stack from each strap down to the pin under it feeds the
+monitor (``add_pdn_connect -layers {M4 M8} -fixed_vias {VIA45 VIA56 VIA67
+VIA78}``, arrays of 74, 74, 66 and 28 cuts, 0.75 ohm). The monitor's
+current therefore never flows through the block's grid and is not in the
+block's share of the drop. At 0.2 mA the stack drops 0.15 mV. The supply
+pins stop 0.1 um short of the block's M7 VDD strap in the patch, since
+pdngen leaves out a whole stack that an obstruction touches.
 
 Pins
 ----
@@ -168,13 +232,18 @@ hold checks, and take about as much off the setup checks (run I1). The views
 are built from the signed-off layout of run R6.
 
 The abstract starts as OpenROAD's bloated abstract, which obstructs every
-layer the block uses over its whole area. ``make views`` then opens the
-keep-out on M1 to M4 and the layers below, and drops the obstruction on M8
-and M9, where the block has only its supply straps, which the abstract
-carries as pins. It then reads the abstract against the final layout and
-fails if an obstruction below M5 enters the keep-out, if the keep-out is open
-on M5 to M7, or if any shape of the layout lies outside the obstructions and
-pins of its layer.
+layer the block uses up to its last shape, 2.1 um short of the north edge.
+``make views`` obstructs M1 to M7 to the outline instead, opens the keep-out
+on M1 to M4 and the layers below, opens the corridor on M7 and its patch on
+M5 and M6 with only the block's supply shapes and their vias obstructed in
+them, and drops the obstruction on M8 and M9, where the block has only its
+supply straps, which the abstract carries as pins. It then reads the
+abstract against the final layout (``scripts/check_abstract.py``) and fails
+if an obstruction below M5 enters the keep-out, if the keep-out outside the
+corridor is open on M5 to M7, if an obstruction in the corridor covers no
+block shape or leaves less than half of it open, if any part of the outline
+outside these openings is open on M1 to M7, or if any shape of the layout
+lies outside the obstructions and pins of its layer.
 
 The LEF and the three Liberty models are committed under ``views/`` by
 ``make views-commit``, and every whole sign-off run compares them with the

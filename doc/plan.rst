@@ -408,8 +408,12 @@ clock slew cells, net of four synthesized buffers that repair removed.
 Floorplan
 ---------
 
-The outline follows from the measured area at 54% utilization and a 1.3:1
-aspect ratio, long side east-west. At the synthesis of run P3:
+The outline was derived from the measured area at 54% utilization and a
+1.3:1 aspect ratio, long side east-west, and frozen at RTL freeze. The
+floorplan stage now takes the die as given and stops (FLW-0005) when the
+netlist would take more than 55% of the core at the start of placement, since
+no run has started above 54.1% and run R6 grew to 57% through repair. At the
+synthesis of run P3:
 
 ================================== ==========================
 Item                               Area (um2)
@@ -435,7 +439,9 @@ fill lanes. The rows are 30 um apart around the keep-out's centre, and the
 row rotation and prediction register sit in that gap. The keep-out (20 x 20
 um, centred 40% from the west and 55% from the south edge of the die) is a
 hard placement blockage with an obstruction on M1 to M4, and the rows under it
-are cut. The context memories stand unmirrored with their pins facing west,
+are cut. A corridor for the monitor's wires runs from the keep-out to the
+block's north edge over the upper east bank, as described in the
+Integration notes. The context memories stand unmirrored with their pins facing west,
 flush with the south core edge, the second against the east core edge, with a
 15 um channel between them.
 

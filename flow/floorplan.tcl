@@ -72,25 +72,16 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is 1.3:1 with the core inset by the margin on every side.
-set utilization 0.54
-set aspect 1.3
+# The outline was frozen with the RTL (the plan derives it at 54% utilization), so the
+# die no longer follows the netlist. No run has placed above 54.1%, and run R6 grew to
+# 57% through repair and routed clean, so the stage stops above 55%.
+set die_width 234.468
+set die_height 180.360
 set margin 2.16
 set halo 2.16
-set row_height 0.27
+set max_utilization 0.55
 
-proc outline {core_area} {
-  global aspect margin row_height
-  set b [expr {-2.0 * $margin * ($aspect + 1)}]
-  set c [expr {4.0 * $margin * $margin - $core_area}]
-  set height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-  set rows [expr {round(($height - 2 * $margin) / $row_height)}]
-  set height [expr {$rows * $row_height + 2 * $margin}]
-  return [list [expr {round($aspect * $height * 1000) / 1000.0}] $height]
-}
-
-# Layout of the core for a die size
-# We lay out twice: the first pass measures the taps, the second sizes the core with them.
+# Layout of the core
 proc lay_out {die_width die_height} {
   global platform margin halo banks contexts keepout
   set block [ord::get_db_block]
@@ -189,20 +180,6 @@ proc tap_area {} {
   return $area
 }
 
-lay_out {*}[outline [expr {($cell_area + $macro_area) / $utilization}]]
-set tap_area [tap_area]
-tapcell_ripup
-foreach inst [concat $banks $contexts] {
-  $inst setPlacementStatus NONE
-}
-foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-
-lassign [outline [expr {($cell_area + $macro_area + $tap_area) / $utilization}]] die_width die_height
 lay_out $die_width $die_height
 set tap_area [tap_area]
 
@@ -217,6 +194,36 @@ puts [format "Utilization at placement %.2f%%" [expr {100 * ($cell_area + $tap_a
 puts [format "Context memory height margin %.3f um" [expr {$core_height - $context_height}]]
 if {$core_height < $context_height + $halo} {
   utl::error FLW 3 "The core is [format %.2f $core_height] um tall, too short for standing context memories."
+}
+set utilization [expr {($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $max_utilization} {
+  utl::error FLW 5 [format "The netlist takes %.2f%% of the frozen core, over the %.0f%% that places." \
+    [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
+
+# Monitor corridor
+# The strip must stay clear of every window bank pin, since the block reaches the pins on
+# M4 to M7 beside it.
+source flow/corridor.tcl
+set corridor [corridor_boxes]
+lassign [dict get $corridor strip] strip_left strip_bottom strip_right strip_top
+set nearest 1e9
+foreach inst $banks {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach geometry [$iterm getGeometries] {
+      set shape [lindex $geometry 1]
+      if {[$shape yMax] / double($dbu) <= $strip_bottom} continue
+      set gap [expr {max($strip_left - [$shape xMax] / double($dbu), [$shape xMin] / double($dbu) - $strip_right)}]
+      set nearest [expr {min($nearest, $gap)}]
+    }
+  }
+}
+puts [format "Corridor x %.3f to %.3f, y %.3f to %.3f um, over %s, %.3f um from the nearest bank pin" \
+  $strip_left $strip_right $strip_bottom $strip_top [dict get $corridor bank] $nearest]
+if {$nearest < $corridor_pin_clearance - 0.0005} {
+  utl::error FLW 6 [format "A window bank pin lies %.3f um from the monitor corridor, under %.2f um." \
+    $nearest $corridor_pin_clearance]
 }
 
 # Pins

@@ -8,6 +8,8 @@ import odb
 
 KEEPOUT_SIZE = 20.0
 BIN = 10000
+CORRIDOR_PIN_CLEARANCE = 680
+CORRIDOR_OPEN_SHARE = 0.5
 
 
 def parse_lef(path):
@@ -74,6 +76,24 @@ class Cover:
             if not pieces:
                 break
         return pieces
+
+
+def area(boxes):
+    return sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+
+
+def corridor_openings(block, keepout):
+    """Strip for M7 and patch for M5 to M7, from the keep-out and the bank whose pins lie over it."""
+    banks = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64"
+             and inst.getOrient() == "R0" and keepout[0] < inst.getBBox().xMin() < keepout[2]
+             and inst.getBBox().yMin() >= keepout[3]]
+    assert len(banks) == 1, f"expected one window bank with its pins over the keep-out, found {len(banks)}"
+    pin_column = max(geometry[1].xMax() for iterm in banks[0].getITerms()
+                     if iterm.getMTerm().getSigType() == "SIGNAL" for geometry in iterm.getGeometries())
+    left = pin_column + CORRIDOR_PIN_CLEARANCE
+    strip = (left, keepout[1], keepout[2], block.getDieArea().yMax())
+    patch = (left, keepout[1], keepout[2], keepout[3])
+    return {"M5": [patch], "M6": [patch], "M7": [strip]}
 
 
 def layout_shapes(block):
@@ -153,37 +173,68 @@ def main(odb_path, lef_path):
     if abs(box.getDX() / 1000 - KEEPOUT_SIZE) > 0.01 or abs(box.getDY() / 1000 - KEEPOUT_SIZE) > 0.01:
         failures.append("the keep-out is not 20 x 20 um")
 
+    openings = {name: [keepout] for name in ("M1", "M2", "M3", "M4")}
+    openings.update(corridor_openings(block, keepout))
+    strip = openings["M7"][0]
+    print("Corridor %.3f %.3f %.3f %.3f um (M7), patch over the keep-out on M5 to M7" % tuple(value / 1000 for value in strip))
+
     shapes = layout_shapes(block)
     assert sum(len(boxes) for boxes in shapes.values()) > 0, "the layout has no shapes to hold the abstract to"
     layers = sorted(set(shapes) | set(obstructions) | set(pins),
                     key=lambda name: (tech.findLayer(name).getRoutingLevel(), name))
-    print(f"{'Layer':6s} {'OBS':>4s} {'pins':>5s} {'shapes':>8s} {'uncovered':>9s}  keep-out")
+    print(f"{'Layer':6s} {'OBS':>4s} {'pins':>5s} {'shapes':>8s} {'uncovered':>9s} {'unblocked':>9s}  openings")
     for name in layers:
         layer = tech.findLayer(name)
         assert layer is not None, f"layer {name} is not in the technology"
-        level = layer.getRoutingLevel()
         rects = obstructions.get(name, [])
-        if level < 5:
-            inside = [rect for rect in rects if overlap(rect, keepout)]
-            inside += [rect for rect in pins.get(name, []) if overlap(rect, keepout)]
-            state = "open" if not inside else f"{len(inside)} OBS or pin shapes over it"
+        layer_pins = pins.get(name, [])
+        holes = openings.get(name, [])
+        states = []
+        if name in ("M1", "M2", "M3", "M4"):
+            inside = [rect for rect in rects + layer_pins if overlap(rect, keepout)]
+            states.append("keep-out open" if not inside else f"{len(inside)} OBS or pin shapes over the keep-out")
             if inside:
                 failures.append(f"{name}: {len(inside)} OBS or pin shapes over the keep-out")
-        elif rects:
-            left = Cover(rects).uncovered(keepout)
-            state = "obstructed" if not left else "partly open"
+        elif name in ("M5", "M6", "M7"):
+            # Over the keep-out outside the patch: obstructed
+            rest = [keepout]
+            for hole in holes:
+                rest = [piece for whole in rest for piece in subtract(whole, hole)]
+            left = [piece for box in rest for piece in Cover(rects).uncovered(box)]
             if left:
-                failures.append(f"{name}: the keep-out is not obstructed above M4")
-        else:
-            state = "pins only"
-        cover = Cover(rects + pins.get(name, []))
+                failures.append(f"{name}: the keep-out outside the corridor is not obstructed")
+            # Inside the openings: only the block's own shapes, and mostly open
+            own = Cover(shapes.get(name, []))
+            for hole in holes:
+                clipped = [(max(r[0], hole[0]), max(r[1], hole[1]), min(r[2], hole[2]), min(r[3], hole[3]))
+                           for r in rects + layer_pins if overlap(r, hole)]
+                extra = [piece for box in clipped for piece in own.uncovered(box)]
+                open_share = 1.0 - area(clipped) / area([hole]) if clipped else 1.0
+                states.append(f"corridor {100 * open_share:.0f}% open, {len(clipped)} block shapes kept")
+                if extra:
+                    failures.append(f"{name}: {len(extra)} obstruction pieces in the corridor cover no block shape")
+                if open_share < CORRIDOR_OPEN_SHARE:
+                    failures.append(f"{name}: only {100 * open_share:.0f}% of the corridor is open")
+        elif not rects:
+            states.append("pins only")
+        cover = Cover(rects + layer_pins)
         uncovered = [box for box in shapes.get(name, []) if cover.uncovered(box)]
         if uncovered:
             first = uncovered[0]
             failures.append(f"{name}: {len(uncovered)} layout shapes outside the abstract, first at "
                             + " ".join(f"{value / 1000:.3f}" for value in first))
-        print(f"{name:6s} {len(rects):4d} {len(pins.get(name, [])):5d} {len(shapes.get(name, [])):8d} "
-              f"{len(uncovered):9d}  {state}")
+        # The rest of the outline must be obstructed on the signal layers
+        unblocked = 0
+        if layer.getType() == "ROUTING" and 1 <= layer.getRoutingLevel() <= 7:
+            extent = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
+            rest = [extent]
+            for hole in holes:
+                rest = [piece for whole in rest for piece in subtract(whole, hole)]
+            unblocked = len([piece for box in rest for piece in cover.uncovered(box)])
+            if unblocked:
+                failures.append(f"{name}: {unblocked} pieces of the outline outside the openings are not obstructed")
+        print(f"{name:6s} {len(rects):4d} {len(layer_pins):5d} {len(shapes.get(name, [])):8d} "
+              f"{len(uncovered):9d} {unblocked:9d}  {', '.join(states)}")
     print("Cut layers are not checked; the abstract obstructs none.")
 
     for failure in failures:

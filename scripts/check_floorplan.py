@@ -9,6 +9,11 @@ UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 0.5
 KEEPOUT_SIZE = 20.0
 KEEPOUT_CENTRE = (0.40, 0.55)
+DIE = (234.468, 180.360)
+CORRIDOR_PIN_CLEARANCE = 0.68
+CORRIDOR_STRIP_LAYERS = {"M7"}
+CORRIDOR_PATCH_LAYERS = {"M5", "M6", "M7"}
+CORRIDOR_SPACING_TRACKS = 2
 CHANNEL = 15.0
 CHAINS = 8
 SLVT_SHARE = 32.0
@@ -44,6 +49,10 @@ def memories(block, master_name):
 
 
 def utilization(start, placed):
+    die = placed.getDieArea()
+    size = (microns(placed, die.dx()), microns(placed, die.dy()))
+    print(f"  die {size[0]:.3f} x {size[1]:.3f} um (frozen {DIE[0]} x {DIE[1]})")
+    assert all(abs(a - b) < 0.0005 for a, b in zip(size, DIE)), "the die is not the frozen outline"
     area = 0
     for inst in start.getInsts():
         master = inst.getMaster()
@@ -117,6 +126,93 @@ def keepout(start, placed):
                     shapes.append(bterm.getName())
     print(f"  M1 to M4 shapes inside: {len(shapes)}")
     assert not shapes, f"M1 to M4 shapes in the keep-out on {sorted(set(shapes))[:5]}"
+
+
+def wire_shapes(net):
+    """Layer names and boxes of a net's routed wires and special wires, vias on both layers."""
+    found = []
+    for swire in net.getSWires():
+        for wire in swire.getWires():
+            if wire.isVia():
+                via = wire.getTechVia() or wire.getBlockVia()
+                found += [(via.getBottomLayer().getName(), wire), (via.getTopLayer().getName(), wire)]
+            else:
+                found.append((wire.getTechLayer().getName(), wire))
+    wire = net.getWire()
+    if wire is not None:
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    found += [(via.getBottomLayer().getName(), shape.getBox()), (via.getTopLayer().getName(), shape.getBox())]
+                else:
+                    found.append((shape.getTechLayer().getName(), shape.getBox()))
+    return found
+
+
+def grown(block, box, layer_name):
+    pitch = block.getTech().findLayer(layer_name).getPitch()
+    margin = CORRIDOR_SPACING_TRACKS * pitch
+    top = min(box.yMax() + margin, block.getDieArea().yMax())
+    return odb.Rect(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, top)
+
+
+def corridor(start, placed):
+    dbu = placed.getDbUnitsPerMicron()
+    keep = keepout_box(placed)
+    banks = [inst for inst in memories(placed, "fakeram_256x64") if inst.getOrient() == "R0"
+             and keep.xMin() < inst.getBBox().xMin() < keep.xMax() and inst.getBBox().yMin() >= keep.yMax()]
+    assert len(banks) == 1, f"expected one window bank with its pins over the keep-out, found {len(banks)}"
+    pins = [geometry[1] for iterm in banks[0].getITerms() if iterm.getMTerm().getSigType() == "SIGNAL"
+            for geometry in iterm.getGeometries()]
+    assert pins, "the corridor's bank has no signal pin"
+    pin_column = max(pin.xMax() for pin in pins)
+    left = pin_column + round(CORRIDOR_PIN_CLEARANCE * dbu)
+    die = placed.getDieArea()
+    strip = odb.Rect(left, keep.yMin(), keep.xMax(), die.yMax())
+    patch = odb.Rect(left, keep.yMin(), keep.xMax(), keep.yMax())
+    print(f"  strip x {microns(placed, strip.xMin()):.3f} to {microns(placed, strip.xMax()):.3f}, "
+          f"y {microns(placed, strip.yMin()):.3f} to {microns(placed, strip.yMax()):.3f} um, over {banks[0].getName()}")
+    assert strip.dx() > dbu, "no strip is left between the bank's pins and the keep-out's east edge"
+
+    near = min(max(strip.xMin() - pin.xMax(), pin.xMin() - strip.xMax()) for pin in pins if pin.yMax() > strip.yMin())
+    print(f"  nearest bank pin {microns(placed, near):.3f} um from the strip (at least {CORRIDOR_PIN_CLEARANCE})")
+    assert near >= round(CORRIDOR_PIN_CLEARANCE * dbu), "a bank pin is too close to the corridor"
+
+    regions = {name: [strip] for name in CORRIDOR_STRIP_LAYERS}
+    for name in CORRIDOR_PATCH_LAYERS:
+        regions.setdefault(name, []).append(patch)
+    guarded = {name: [grown(placed, box, name) for box in boxes] for name, boxes in regions.items()}
+    obstructions = [obstruction.getBBox() for obstruction in placed.getObstructions()]
+    for name, boxes in sorted(guarded.items()):
+        for box in boxes:
+            covered = any(obstruction.getTechLayer() is not None and obstruction.getTechLayer().getName() == name
+                          and inside(box, obstruction) for obstruction in obstructions)
+            assert covered, f"no routing obstruction on {name} covers the corridor and its spacing"
+    print(f"  obstructed for the block: {', '.join(f'{name} ({len(boxes)} boxes)' for name, boxes in sorted(guarded.items()))}")
+
+    intruders = []
+    straps = {"VDD": 0, "VSS": 0}
+    for net in placed.getNets():
+        supply = net.getSigType() in ("POWER", "GROUND")
+        for layer_name, box in wire_shapes(net):
+            if not any(overlaps(box, region) for region in guarded.get(layer_name, [])):
+                continue
+            if supply:
+                if layer_name == "M7" and isinstance(box, odb.dbSBox) and not box.isVia() \
+                        and box.xMin() >= strip.xMin() and box.xMax() <= strip.xMax():
+                    straps[net.getName()] = straps.get(net.getName(), 0) + 1
+                continue
+            intruders.append(f"{net.getName()} on {layer_name}")
+    print(f"  block signal and clock shapes in the corridor or its spacing: {len(intruders)}")
+    print(f"  supply straps on M7 inside the strip: {straps}")
+    assert not intruders, f"block wires in the corridor: {sorted(set(intruders))[:5]}"
+    assert straps.get("VDD", 0) > 0 and straps.get("VSS", 0) > 0, "the grid has no M7 strap pair in the strip"
 
 
 def pin_sides(start, placed):
@@ -274,6 +370,7 @@ def threshold_voltages(start, placed):
 SECTIONS = [
     ("utilization", utilization),
     ("keep-out", keepout),
+    ("monitor corridor", corridor),
     ("pin sides", pin_sides),
     ("macros", macros),
     ("scan chains", scan_chains),

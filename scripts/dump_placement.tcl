@@ -15,6 +15,15 @@ foreach blockage [$block getBlockages] {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
+# Monitor corridor: the routing obstructions above M4
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getRoutingLevel] < 5} continue
+  puts $out [format "corridor - %.3f %.3f %.3f %.3f" \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]

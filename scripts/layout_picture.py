@@ -1,4 +1,4 @@
-# Layout picture for the README: flops coloured by unit, other cells grey, macros and keep-out outlined
+# Layout picture for the README: flops coloured by unit, other cells grey, macros, keep-out and monitor corridor outlined
 # Usage: $PYTHON_EXE scripts/layout_picture.py BOXES.txt OUT.png [ROUTER_DRC.rpt]
 # (boxes from scripts/dump_placement.tcl; the detailed router's -output_drc report, if given,
 # marks each violation with a 2 um square)
@@ -58,6 +58,7 @@ view.cellview(index).cell_name = "skip_engine"
 
 styles = {
     "die": (0x000000, 1, False), "keepout": (0xd62728, 5, True), "macro": (0x404040, 5, True),
+    "corridor": (0x1f3fff, 5, True),
     "tap": (0xdddddd, 0, False), "other": (0xc8c8c8, 0, False), "marker": (0xffff00, 0, False),
 }
 for name, layer in layers.items():
