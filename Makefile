@@ -179,19 +179,31 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco
 	$(call run_stage,5_3_eco,eco)
 	@grep -E "^(setup|After|Nothing|Left after|Nets with|Neighbours|ECO router|Every signal|Router violations|Design area)" $(BUILD)/logs/5_3_eco.log
 
-$(BUILD)/stamps/vt_swap: $(BUILD)/5_3_eco.odb flow/extract.tcl flow/vt_swap.tcl flow/flavour_swap.tcl $(ROUTE_TCL) FORCE
+$(BUILD)/stamps/eco_second: $(BUILD)/5_3_eco.odb flow/extract.tcl flow/eco.tcl flow/eco_second.tcl flow/flavour_swap.tcl $(ROUTE_TCL) FORCE
 	$(call write_stamp,$(DONT_USE_CELLS))
 
-$(BUILD)/5_4_vt_swap.odb: $(BUILD)/stamps/vt_swap
+$(BUILD)/5_4_eco.odb: $(BUILD)/stamps/eco_second
 	@mkdir -p $(BUILD)/logs
 	@if ! DB=$(BUILD)/5_3_eco.odb SPEF=$(BUILD)/5_3_eco.spef \
 	  $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/5_4_extract.log 2>&1; then \
 	  tail -20 $(BUILD)/logs/5_4_extract.log; exit 1; \
 	fi
-	$(call run_stage,5_4_vt_swap,vt_swap)
-	@grep -E "^(Before the swaps|After|Nothing to swap|Design area)" $(BUILD)/logs/5_4_vt_swap.log
+	$(call run_stage,5_4_eco,eco_second)
+	@grep -E "^(setup|After|Nothing|Left after|Nets with|Neighbours|ECO router|Every signal|Router violations|Design area)" $(BUILD)/logs/5_4_eco.log
 
-$(BUILD)/stamps/finish: $(BUILD)/5_4_vt_swap.odb flow/finish.tcl FORCE
+$(BUILD)/stamps/vt_swap: $(BUILD)/5_4_eco.odb flow/extract.tcl flow/vt_swap.tcl flow/flavour_swap.tcl $(ROUTE_TCL) FORCE
+	$(call write_stamp,$(DONT_USE_CELLS))
+
+$(BUILD)/5_5_vt_swap.odb: $(BUILD)/stamps/vt_swap
+	@mkdir -p $(BUILD)/logs
+	@if ! DB=$(BUILD)/5_4_eco.odb SPEF=$(BUILD)/5_4_eco.spef \
+	  $(OPENROAD) flow/extract.tcl > $(BUILD)/logs/5_5_extract.log 2>&1; then \
+	  tail -20 $(BUILD)/logs/5_5_extract.log; exit 1; \
+	fi
+	$(call run_stage,5_5_vt_swap,vt_swap)
+	@grep -E "^(Before the swaps|After|Nothing to swap|Design area)" $(BUILD)/logs/5_5_vt_swap.log
+
+$(BUILD)/stamps/finish: $(BUILD)/5_5_vt_swap.odb flow/finish.tcl FORCE
 	$(call write_stamp)
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish
@@ -204,8 +216,8 @@ $(BUILD)/final.gds $(BUILD)/final.v: $(BUILD)/final.odb
 clock_tree: $(BUILD)/4_2_clock_repair.odb
 global_route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_detail_route.odb
-eco: $(BUILD)/5_3_eco.odb
-vt_swap: $(BUILD)/5_4_vt_swap.odb
+eco: $(BUILD)/5_4_eco.odb
+vt_swap: $(BUILD)/5_5_vt_swap.odb
 final: $(BUILD)/final.odb
 
 # Hand-off views: LEF, Liberty at each corner (one session each), netlist, SPEF, SDC, GDS

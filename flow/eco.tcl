@@ -27,7 +27,15 @@ foreach {corner tag} {slow SS fast FF typical TT} {
 source flow/reports.tcl
 source flow/clock_balance.tcl
 source flow/flavour_swap.tcl
-read_db $build/5_2_detail_route.odb
+# Rounds
+# The first round works on the detailed route. Its new wires and clock buffers move hold
+# by several ps once extracted (run R7: -2.2 ps after the swaps became -8.9 ps), so a
+# second round repeats the repair on the first round's extraction.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input [dict get {1 5_2_detail_route 2 5_3_eco} $round]
+set output [dict get {1 5_3_eco 2 5_4_eco} $round]
+puts "ECO round $round on $input"
+read_db $build/$input.odb
 set ::clock_tree_built 1
 source constraints/func.sdc
 source flow/wire_rc.tcl
@@ -37,7 +45,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The routed database's parasitics, extracted in a session of their own
 foreach corner {slow fast typical} {
-  read_spef -corner $corner $build/5_2_detail_route.spef
+  read_spef -corner $corner $build/$input.spef
 }
 
 # Clock pins whose slew at the typical corner is over the limit, by net: a dict from net
@@ -162,16 +170,10 @@ dict for {cell corners} [port_register_offsets clk] {
 if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrical == 0
     && ![dict size $early_memories] && ![dict size $slew_misses] && ![dict size $port_moves]} {
   puts "Nothing to repair."
-} elseif {![info exists ::env(ECO_BUFFERS)]} {
-  # The router does not finish an incremental route of this read-back database: in run
-  # R5 it held 1,144 violations for 60 iterations, and in R6 it reached 889 within its
-  # first iteration for 24 changed nets and their neighbours, at about 20 minutes an
-  # iteration. So by default the ECO stops at the swaps, and what they leave is for
-  # sign-off to judge. ECO_BUFFERS=1 runs the buffer repair and its reroute.
+} else {
   puts [format "Left after the swaps: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses, %d early memories, %d clock slew nets, %d port registers" \
     [expr {$setup * 1e12}] [expr {$hold * 1e12}] $electrical [dict size $early_memories] \
     [dict size $slew_misses] [dict size $port_moves]]
-} else {
   set before [net_pins]
   set masters {}
   set before_places {}
@@ -340,12 +342,27 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
     }
   }
 
+  # Clock nets without their rule
+  # The router narrows a rule net to default width and spacing near its pins and stores
+  # those pieces without the rule, but reads them back with it, so the untouched routed
+  # database alone gave 788 spacing markers on the clock nets (run E1). Dropping the rule
+  # before the route removes them; a clock net that this route rips up is redrawn with
+  # default spacing.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "Clock nets whose non-default rule was dropped before the route: $cleared"
+
   # Only the freed nets are routed first. The router's later iterations work only around
   # its markers, and in run R5 they held 1,144 violations for 60 iterations, so this pass
   # stops after 16. Where it leaves violations, every signal net loses its wires and the
   # whole route is run again from the guides, which took 1 h 52 min for the full layout.
-  set log $build/logs/5_3_eco.log
-  set violations [route_eco $log $build/reports/5_3_eco_drc_incremental.rpt 16]
+  set log $build/logs/$output.log
+  set violations [route_eco $log $build/reports/${output}_drc_incremental.rpt 16]
   puts "ECO router, changed nets: $violations violations"
   if {$violations > 0} {
     set freed 0
@@ -358,12 +375,12 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
       }
     }
     puts "Every signal net rerouted from its guides: $freed"
-    set violations [route_eco $log $build/reports/5_3_eco_drc.rpt 64]
+    set violations [route_eco $log $build/reports/${output}_drc.rpt 64]
     puts "ECO router, every net: $violations violations"
   }
   puts "Router violations at the end: $violations"
   if {$violations > 0} {
-    utl::error FLW 64 "The ECO's routing ended with $violations violations (see 5_3_eco_drc.rpt)."
+    utl::error FLW 64 "The ECO's routing ended with $violations violations (see ${output}_drc.rpt)."
   }
   if {![design_is_routed]} {
     utl::error FLW 61 "Some nets are not routed after the ECO."
@@ -374,4 +391,4 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
 }
 
 report_design_area
-write_db $build/5_3_eco.odb
+write_db $build/$output.odb

@@ -1,7 +1,7 @@
 # Fill, final database and GDS
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
-read_db $build/5_4_vt_swap.odb
+read_db $build/5_5_vt_swap.odb
 
 # Fill
 # Only plain fillers go in after routing, since decap cells carry M1 that can meet the

@@ -1,4 +1,4 @@
-# Threshold-voltage swaps on the routed layout, after the ECO
+# Threshold-voltage swaps on the routed layout, after the ECO rounds
 #
 # Cells change only to another flavour of the same outline, faster on setup paths and
 # slower on hold paths, so no wire moves and the routing stays as the ECO left it. With
@@ -6,14 +6,14 @@
 source flow/corners.tcl
 source flow/reports.tcl
 source flow/flavour_swap.tcl
-read_db $build/5_3_eco.odb
+read_db $build/5_4_eco.odb
 set ::clock_tree_built 1
 source constraints/func.sdc
 source flow/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_eco.spef
+  read_spef -corner $corner $build/5_4_eco.spef
 }
 
 # On run R5's final layout this extraction gave sign-off's own worst slack (-2.9 and
@@ -40,4 +40,4 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin} {
 report_worst_slack -max
 report_tns
 report_design_area
-write_db $build/5_4_vt_swap.odb
+write_db $build/5_5_vt_swap.odb

@@ -178,19 +178,47 @@ database's wires. A different read-back loss, OpenROAD issue 11471
 extraction rewriting the wires. Our flow already extracts in a session of
 its own and this run extracted nothing, so it does not apply here.
 
-What the evidence does not show is the direct test. A route with the clock
-nets' rule dropped in memory (``CLEAR_NDR=1``, no shape changed) should then
-find none of these markers, but it did not run (see below). Nor does it
-show why R5's ECO held its violations for 60 iterations, when from iteration
+The direct test below confirms it. What the evidence does not show is why
+R5's ECO held its violations for 60 iterations, when from iteration
 3 on the router may rip up the clock nets too. The ECO attempts' counts above
 this baseline (889 against 680 at 80%, for example) are the ECO's own and
 were not split further.
 
-Ways to a converging ECO route that follow from this, none of them tried:
-dropping the clock nets' rule before the ECO's route, at the cost of the
-rule's spacing on any clock net the ECO reroutes, or routing the clock nets
-without taper from the detailed route on, which needs a build with the
-per-net switch.
+Two ways to a converging ECO route follow from this: dropping the clock
+nets' rule before the ECO's route, at the cost of the rule's spacing on any
+clock net the ECO reroutes, or routing the clock nets without taper from the
+detailed route on, which needs a build with the per-net switch. The first is
+tested below.
+
+The direct test
+---------------
+
+Once run R7's detailed route had finished, the route with the clock nets'
+rule dropped in memory was made on the same database (``CLEAR_NDR=1
+END_ITERATION=0``, five threads). No shape was changed.
+
+=================================== ================== ==================
+Run                                 rule kept          rule dropped
+=================================== ================== ==================
+nets whose rule was dropped         0                  196
+violations at 30% / 60% / end       306 / 441 / 788    0 / 0 / 0
+iteration 0, wall                   25 min 06 s        10 min 19 s
+whole run, wall                     31 min 23 s        15 min 52 s
+peak resident memory                29.3 GB            28.0 GB
+=================================== ================== ==================
+
+::
+
+  Nets whose non-default rule was dropped: 196
+  [INFO DRT-0199]   Number of violations = 0.
+  Router violations at the end: 0 (913 s)
+  Total wire length = 457565 um.
+  Total number of vias = 737673.
+
+Without the rule the router reads the same wires back clean. The 788
+markers are therefore the rule's doubled spacing applied on reading back to
+the tapered pin-side shapes, and not a fault of the ECO. The ECO stage now
+drops the rule on every net before its route (run R7).
 
 Not run, and what failed
 ------------------------
@@ -199,11 +227,11 @@ Not run, and what failed
   own ``drt::check_drc``) passed 32 GB of resident memory within 2 minutes
   and was stopped with no result. The script now takes a window (``BOX``)
   for it, which was not run to a result either.
-- The route with the rule dropped (``CLEAR_NDR=1``, iteration 0) and a
-  windowed check were stopped within 15 s of their start, before the
-  database was read, to keep memory for run R7's detailed route, which
-  had started meanwhile. A second route of about 29 GB does not fit beside
-  it in the machine's 47 GB.
+- A first try of the route with the rule dropped and a windowed check were
+  stopped within 15 s of their start, before the database was read, to keep
+  memory for run R7's detailed route. A second route of about 29 GB does not
+  fit beside it in the machine's 47 GB. The route with the rule dropped was
+  made after R7's detailed route (The direct test).
 - Iterations 1 and later were not seen to an end, so the table holds
   iteration 0 only. The first route was at 788 still at 10% of iteration 1,
   which is only the count it started that iteration with.
