@@ -186,8 +186,8 @@ these pins, so the top grid and top-level wires can use the space between
 them. The static drop limit of 2% for each rail is shared between the block
 and the top level, since the drops add. The block's own share, fed ideally over its 11 M9 pin
 shapes of each rail at the workload's power (59.7 mW at TT), is 1.45% on VDD
-(10.1 mV) and 1.34% on VSS (sign-off of run R6, the release layout), which
-leaves the top level 0.55%.
+(10.1 mV) and 1.34% on VSS in release 1.0 (run R6), and 1.06% and 0.93% in
+run R7, which leaves the top level at least 0.55%.
 
 Clock and timing
 ----------------
@@ -196,16 +196,18 @@ Clock and timing
 into a register and every output comes from one, except ``dec_ready``, which
 acts in the cycle it is seen. The port budgets are counted from the mean clock
 arrival at the block's registers, so the top level balances its clock to that
-mean. On the release layout (run R6, extracted) the registers' clock
-arrives 450.6 ps after ``clk`` on average at SS (373.8 to 532.3 ps) and
-275.3 ps at FF (223.8 to 331.6 ps), and the port registers lie within
--28.9 to +23.6 ps of that mean. The timing views carry this latency in
+mean. On run R7's layout (extracted) the registers' clock arrives 461.3 ps
+after ``clk`` on average at SS (428.9 to 523.1 ps) and 275.3 ps at FF (249.8
+to 318.6 ps), and the port registers lie within -28.3 to +31.4 ps of that
+mean. Release 1.0 (run R6) had 450.6 and 275.3 ps. The timing views carry this latency in
 their arcs.
 
-Hold inside the block has no margin at FF: sign-off reads +0.02 ps, into
-window bank 1's write data, and +5.7 ps at SS. Blocks timed flat inside a
-top level have read 4 to 6 ps worse than alone, so the top level must time
-the block flat, or with its own hold margin, before it relies on the views.
+Hold inside the block has 1.0 ps of margin at FF, on a scan input in
+``u_desc``, and 5.6 ps at SS (sign-off of run R7, the block alone with an
+ideal clock source at ``clk``). The block has not been timed flat inside a
+top level, so what the top's clock and loads do to these paths is not
+known. The top level should time the block flat, or keep its own hold
+margin, before it relies on the views.
 
 Scan
 ----
@@ -229,7 +231,8 @@ from constraints without a driving cell on ``clk``, which would otherwise be
 counted into every arc. On run R5's final database, a BUFx4 driving ``clk``
 would add 6 to 7 ps at FF and 14 to 17 ps at SS to the clock arcs and the
 hold checks, and take about as much off the setup checks (run I1). The views
-are built from the signed-off layout of run R6.
+committed under ``views/`` are built from run R7's layout, which adds the
+monitor corridor. Release 1.0's views are those of its commit.
 
 The abstract starts as OpenROAD's bloated abstract, which obstructs every
 layer the block uses up to its last shape, 2.1 um short of the north edge.
@@ -250,7 +253,11 @@ The LEF and the three Liberty models are committed under ``views/`` by
 ones just built. ``make integration`` places four copies of the committed
 abstract at a stand-in top level with a monitor stand-in over each keep-out
 and a top M8 and M9 grid, and checks placement, supply connection and pin
-access (run I1).
+access (run I1). It then feeds each stand-in from the top's M8 straps by its
+own via stack and routes a net from the trial top's edge to every signal pin
+of the four stand-ins, and fails on any overflow, router violation or
+monitor wire over a copy outside the corridor (run I2). On release 1.0's
+abstract it fails (GRT-0116, 5,908 overflows), and on run R7's it passes.
 
 The block is flat: it holds no hardened block of its own, so
 there is no hierarchy inside it to time flat. Flat timing of the block inside

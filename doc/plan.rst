@@ -221,7 +221,11 @@ centre, and moves each port register more than 40 ps off the mean (the
 sign-off limit is 5% of the period, 46.875 ps). On the third pass the clock
 pins over 54 ps were two memory clock pins 30 and 52 um from their delay
 buffers and two registers 36 um from their leaf buffer; the wire, not the
-driver, sets their slew, which is nearly equal at all three corners.
+driver, sets their slew, which is nearly equal at all three corners. The
+ECO runs twice, the second round on the first round's extraction, since the
+first round's new clock buffers and wires move hold by several ps once
+extracted (run R7), and each round drops the clock nets' non-default rule
+before it routes (run E1).
 ``scripts/clock_report.tcl`` reports insertion delay, spread, the memory
 clocks and the port registers on the final database, and fails on a memory
 more than 30 ps, or a port register more than 46.875 ps, from the mean.

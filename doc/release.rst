@@ -1,3 +1,55 @@
+Release 1.1 (in preparation)
+============================
+
+Release 1.1 gives the top level a way in for the monitor's wires, on the
+outline of release 1.0. Its layout is that of run R7, signed off at commit
+``2f5af0b``: the same RTL, netlist and flow settings as release 1.0, with these
+changes.
+
+- The die is fixed at 234.468 x 180.360 um in the floorplan, which stops
+  when the netlist would take more than 55% of the core.
+- A corridor for the monitor runs from the keep-out to the north edge over
+  the upper east window bank (x 98.024 to 103.787 um in R0), on M7, and on
+  M5 to M7 over the keep-out. Block wires keep two tracks from it. The grid
+  is made whole first and checked, and the abstract opens the corridor and
+  obstructs M1 to M7 to the outline. The Integration notes give the
+  corridor, the monitor's pin phases and its supply, which comes from the
+  top's own M8 straps through a via stack of its own.
+- The ECO drops the clock nets' non-default rule before its route, which
+  lets its buffer repair converge (run E1), and repairs in two rounds, the
+  second on the first round's extraction.
+- ``make integration`` routes a net from the trial top's edge to every
+  monitor stand-in pin of all four copies and feeds each stand-in from the
+  top grid (run I2).
+
+On run R7's layout the whole ``signoff`` run gives SIGNOFF PASS (29 groups,
+pending list empty) and the project's own checks pass. ``make integration``
+on R7's abstract routes all 32 monitor nets of four copies with 0 overflows
+and 0 router violations, and joins every stand-in's supply pins to the top
+grid.
+
+========================= ================================== =================
+Item                      Run R7 (release 1.0, run R6)       Limit
+========================= ================================== =================
+setup, SS                 +32.5 ps (+8.4 ps)                 0
+hold, FF / SS / TT        +1.0 / +5.6 / +4.2 ps              0
+                          (+0.02 / +5.7 / +10.9 ps)
+clock slew, TT            43.6 ps (50.5 ps)                  60 ps
+port skew, SS             31.4 ps (28.9 ps)                  46.9 ps
+static drop, VDD / VSS    1.06% / 0.93% (1.45% / 1.34%)      2%
+placed cells              70,071 (71,240)                    about 50,000
+power, workload at TT     59.6 mW (59.7 mW)                  reported
+router's final count      0 in the route and both ECO rounds 0
+========================= ================================== =================
+
+Release 1.1 is issued only once one ``make signoff RECORD=1 THREADS=8``,
+started on an empty build folder at the release commit, gives SIGNOFF PASS
+with the project's own checks passing. That run has not been made yet. Run
+R7 rebuilt every stage from the floorplan on with the synthesis of release
+1.0 (the netlist is the same), and its ECO stages were redone after the
+change to two rounds, so its figures are those the release run should
+repeat, not yet proof that it does.
+
 Release 1.0
 ===========
 

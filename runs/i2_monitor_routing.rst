@@ -309,11 +309,27 @@ folder, and the abstracts are copies of the test abstract.
   from the stand-in's origin, all ten pins of ``u_monitor_2`` are off their
   tracks, and the top straps cross its patch at another height.
 
+On run R7's abstract
+--------------------
+
+Run R7 built the block's abstract with the corridor. The trial passes on it
+(``make integration ABSTRACT=<R7's views/skip_engine.lef> THREADS=2``, the
+abstract since committed):
+
+.. code-block:: text
+
+    Monitor supply: 0 stack shapes over a copy outside its patch
+    Monitor supply u_monitor_0/VSS: cuts V4 74, V5 74, V6 66, V7 28, 0.753 ohm, 0.151 mV at 0.2 mA
+    Grid VDD: every shape, copy pin and stand-in pin connected
+    Grid VSS: every shape, copy pin and stand-in pin connected
+    Monitor global route: 0 overflows in 1 s
+    Monitor detailed route: 0 violations in 47 s
+    Monitor wires: 0 of 32 nets without a wire, 0 shapes over a copy outside the corridor, 5278 um in all, longest net 227 um
+    Integration trial: PASS
+
 Not checked
 -----------
 
-- The block's new abstract was not tried. ``make integration`` must be run
-  on it once it is built, and the test abstract stands in for it only.
 - The stacks were not checked for DRC. pdngen places them by its own rules
   and the detailed router keeps its wires clear of them, but nothing checks
   the stacks' own cut spacing, enclosures or metal area. No LVS or antenna

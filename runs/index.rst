@@ -26,6 +26,9 @@ C3    71a23f6   R5 analysis     -35.2     -692        -11.1(FF) --       --    -
 C4    ee41825   detailed place  +23.7     0           +11.9     not run  --    21,953     --      timing-driven placement, platform RC, 4 threads
 I1    ee41825   integration     --        --          --        --       --    --         --      four copies of R5's abstract, R0 and MY; passes
 R6    7ebbf08   GDS, sign-off   +8.4      0           +0.02(FF) 0        0     23,187     71,240  fitted RC, margins 27/13, swap-only ECO; PASS
+E1    2592026   R6 reroute      --        --          --        --       788   --         --      no-change ECO route of R6; 0 with clock NDR dropped
+I2    987c230   integration     --        --          --        0        0     --         --      monitor stand-ins wired and fed; fails on release 1.0's abstract
+R7    2f5af0b   GDS, sign-off   +32.5     0           +1.0 (FF) 0        0     23,101     70,071  monitor corridor, ECO in two rounds; PASS
 ===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
 
 Cells are synthesized cells for P1 and placed cells (taps left out) for P2
