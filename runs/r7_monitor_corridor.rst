@@ -169,6 +169,12 @@ top's M8 straps by its own stack (74, 74, 66 and 28 cuts), 32 monitor nets
 routed with 0 overflows and 0 router violations in 47 s, no monitor wire
 over a copy outside the corridor.
 
+The ECO rounds rerouted 2 of the 183 clock nets that carry the tree's
+non-default rule, at default spacing, since the rule is dropped before each
+route: ``u_desc.g_slot[0].g_vector[14].u_vector_gate.gclk`` and the tree net
+below it (``scripts/clock_rule_wires.py`` on ``5_2_detail_route.odb`` and
+``final.odb``; on one database against itself it reports 0).
+
 Not run
 -------
 

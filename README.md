@@ -196,8 +196,11 @@ Open or weak, none of them judged by sign-off:
   (Integration notes, Monitor pins and supply). Coupling between top wires
   in the corridor and block wires two tracks away was not extracted.
 - the ECO's route drops the clock nets' non-default rule, so a clock net
-  that it rips up is redrawn at default spacing. Whether the ECO rounds of
-  R7 rerouted any clock net was not checked.
+  that it rips up is redrawn at default spacing. In R7 the two rounds
+  rerouted 2 of the 183 rule nets, the clock gate output of
+  `u_desc.g_slot[0].g_vector[14]` and the tree net below it
+  (`scripts/clock_rule_wires.py` on the detailed route's and the final
+  database). Sign-off's timing and clock slew pass with them as they are.
 - size: 70,071 placed cells against the requirements' estimate of about
   50,000.
 - the memories have a typical timing view only, so every slack through
