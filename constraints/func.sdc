@@ -10,12 +10,17 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-# The timing views for the top level leave the clock port undriven, since a driving cell
-# there would be counted into every arc of the view.
+# The timing views for the top level leave every input undriven, since the top level
+# times its own drivers. A driving cell on the clock port would be counted into every arc
+# of the view; one on a data input is counted into that input's arcs. Written from the
+# layout of run R7 at the fast corner, the views with the data inputs driven by BUFx2 held
+# dec_ready's hold constraint 7.6 ps lower than the views without (198.98 against
+# 206.60 ps), so a top level would have read hold at the block's inputs that much better
+# than it is.
 if {![info exists ::timing_view] || !$::timing_view} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports clk]]
 }
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports clk]]
 set_load 5 [all_outputs]
 
 # On-chip variation
