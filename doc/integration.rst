@@ -227,12 +227,17 @@ and FF, the final netlist, SPEF and the SDC from the final database into
 ``build/flow/views/``. Each Liberty model comes from an OpenROAD session that
 loads one corner only, since with several corners loaded the fast model gets
 the slow corner's clock-to-output and hides hold misses at the top level, and
-from constraints without a driving cell on ``clk``, which would otherwise be
-counted into every arc. On run R5's final database, a BUFx4 driving ``clk``
-would add 6 to 7 ps at FF and 14 to 17 ps at SS to the clock arcs and the
-hold checks, and take about as much off the setup checks (run I1). The views
-committed under ``views/`` are built from run R7's layout, which adds the
-monitor corridor. Release 1.0's views are those of its commit.
+from constraints without a driving cell on any input, since the top level
+times its own drivers into the block's pins. On run R5's final database, a
+BUFx4 driving ``clk`` would add 6 to 7 ps at FF and 14 to 17 ps at SS to the
+clock arcs and the hold checks, and take about as much off the setup checks
+(run I1). On run R7's layout, the BUFx2 that sign-off of the block alone puts
+on each data input had held the inputs' hold constraints 2.4 to 11.5 ps too
+low at FF and 4.9 to 29.8 ps too low at SS (run V1); the views of release 1.0
+and those first committed from R7 carry that error, and the views committed
+since commit adec6f0 do not. The views committed under ``views/`` are built
+from the layout of the release named in the README. Release 1.0's views are
+those of its commit.
 
 The abstract starts as OpenROAD's bloated abstract, which obstructs every
 layer the block uses up to its last shape, 2.1 um short of the north edge.
