@@ -31,7 +31,18 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-OPENROAD = openroad -exit -no_init -threads $(THREADS)
+# OpenROAD runs with address-space randomization off. Some of its steps keep objects in
+# hash tables keyed by address (the mirroring after detailed placement does), so with
+# randomization on, ties there fall differently from run to run: in the release run at
+# commit adec6f0 the clock tree stage mirrored 18,075 cells where run R7 and a repeat of
+# the stage on the same input mirrored 18,076, and every later stage differed. setarch -R
+# gives every run the same addresses, so a run repeats exactly at a fixed thread count.
+# Where the kernel refuses it, make warns and runs OpenROAD as it is.
+NO_ASLR := $(shell setarch -R true 2>/dev/null && echo setarch -R)
+ifeq ($(NO_ASLR),)
+$(warning setarch -R is refused here: OpenROAD runs with address randomization, and results may not repeat)
+endif
+OPENROAD = $(NO_ASLR) openroad -exit -no_init -threads $(THREADS)
 
 define run_stage
 	@mkdir -p $(BUILD)/logs
