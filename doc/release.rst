@@ -141,3 +141,7 @@ Known weaknesses
   abstract obstructs M1 to M4 around it and M5 to M7 over it.
 - The block has 71,240 placed cells against the requirements' estimate of
   about 50,000, at the smallest ``KEPT_COEFFS`` the architecture accepts.
+- Its timing views count the BUFx2 that sign-off of the block alone puts on
+  each data input into that input's arcs, so they hold the inputs' hold
+  requirements 2.4 to 11.5 ps too low at FF (run V1, found after the
+  release).

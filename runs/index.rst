@@ -30,6 +30,7 @@ E1    2592026   R6 reroute      --        --          --        --       788   -
 I2    987c230   integration     --        --          --        0        0     --         --      monitor stand-ins wired and fed; fails on release 1.0's abstract
 R7    2f5af0b   GDS, sign-off   +32.5     0           +1.0 (FF) 0        0     23,101     70,071  monitor corridor, ECO in two rounds; PASS
 V1    adec6f0   R7 views        --        --          --        --       --    --         --      views without input driving cells; hold arcs +2.4 to +11.5 ps FF
+D1    adec6f0   clock tree      --        --          --        --       --    --         --      release run stopped: mirroring ties by address; setarch -R (b3a2783)
 ===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
 
 Cells are synthesized cells for P1 and placed cells (taps left out) for P2
