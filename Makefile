@@ -36,7 +36,8 @@ endef
 # randomization on, ties there fall differently from run to run: in the release run at
 # commit adec6f0 the clock tree stage mirrored 18,075 cells where run R7 and a repeat of
 # the stage on the same input mirrored 18,076, and every later stage differed. setarch -R
-# gives every run the same addresses, so a run repeats exactly at a fixed thread count.
+# gives every run the same addresses. (The release run in another checkout still mirrored
+# one cell differently in the clock tree stage, and was equal from clock repair on.)
 # Where the kernel refuses it, make warns and runs OpenROAD as it is.
 NO_ASLR := $(shell setarch -R true 2>/dev/null && echo setarch -R)
 ifeq ($(NO_ASLR),)

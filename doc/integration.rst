@@ -186,8 +186,9 @@ these pins, so the top grid and top-level wires can use the space between
 them. The static drop limit of 2% for each rail is shared between the block
 and the top level, since the drops add. The block's own share, fed ideally over its 11 M9 pin
 shapes of each rail at the workload's power (59.7 mW at TT), is 1.45% on VDD
-(10.1 mV) and 1.34% on VSS in release 1.0 (run R6), and 1.06% and 0.93% in
-run R7, which leaves the top level at least 0.55%.
+(10.1 mV) and 1.34% on VSS in release 1.0 (run R6), and 1.05% (7.38 mV)
+and 0.93% in release 1.1 (run R8), which leaves the top level at least
+0.55%.
 
 Clock and timing
 ----------------
@@ -196,15 +197,19 @@ Clock and timing
 into a register and every output comes from one, except ``dec_ready``, which
 acts in the cycle it is seen. The port budgets are counted from the mean clock
 arrival at the block's registers, so the top level balances its clock to that
-mean. On run R7's layout (extracted) the registers' clock arrives 461.3 ps
-after ``clk`` on average at SS (428.9 to 523.1 ps) and 275.3 ps at FF (249.8
-to 318.6 ps), and the port registers lie within -28.3 to +31.4 ps of that
-mean. Release 1.0 (run R6) had 450.6 and 275.3 ps. The timing views carry this latency in
+mean. On release 1.1's layout (run R8, extracted) the registers' clock
+arrives 460.1 ps after ``clk`` on average at SS (430.1 to 525.7 ps) and
+274.5 ps at FF (250.3 to 319.5 ps), and the port registers lie within -28.3
+to +18.0 ps of that mean (``scripts/clock_report.tcl``). Release 1.0 (run
+R6) had 450.6 and 275.3 ps. The timing views carry this latency in
 their arcs.
 
-Hold inside the block has 1.0 ps of margin at FF, on a scan input in
-``u_desc``, and 5.6 ps at SS (sign-off of run R7, the block alone with an
-ideal clock source at ``clk``). The block has not been timed flat inside a
+Hold inside the block has 1.05 ps of margin at FF, beyond the
+specification's 10 ps hold uncertainty, 20.2 ps at SS and 12.0 ps at TT
+(sign-off of run R8, the block alone with an ideal clock source at
+``clk``). The ``signoff`` manual reports, from another block on this kit,
+hold inside a block timed flat in its top level 4 to 6 ps worse than alone;
+this project has no run of its own that shows it. The block has not been timed flat inside a
 top level, so what the top's clock and loads do to these paths is not
 known. The top level should time the block flat, or keep its own hold
 margin, before it relies on the views.
@@ -235,7 +240,7 @@ clock arcs and the hold checks, and take about as much off the setup checks
 on each data input had held the inputs' hold constraints 2.4 to 11.5 ps too
 low at FF and 4.9 to 29.8 ps too low at SS (run V1); the views of release 1.0
 and those first committed from R7 carry that error, and the views committed
-since commit adec6f0 do not. The views committed under ``views/`` are built
+since commit adec6f0 (release 1.1's are from run R8) do not. The views committed under ``views/`` are built
 from the layout of the release named in the README. Release 1.0's views are
 those of its commit.
 
@@ -262,7 +267,8 @@ access (run I1). It then feeds each stand-in from the top's M8 straps by its
 own via stack and routes a net from the trial top's edge to every signal pin
 of the four stand-ins, and fails on any overflow, router violation or
 monitor wire over a copy outside the corridor (run I2). On release 1.0's
-abstract it fails (GRT-0116, 5,908 overflows), and on run R7's it passes.
+abstract it fails (GRT-0116, 5,908 overflows), and on run R7's and on
+release 1.1's (the same abstract LEF) it passes (runs I2 and I3).
 
 The block is flat: it holds no hardened block of its own, so
 there is no hierarchy inside it to time flat. Flat timing of the block inside

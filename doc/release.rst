@@ -1,10 +1,19 @@
-Release 1.1 (in preparation)
-============================
+Release 1.1
+===========
 
 Release 1.1 gives the top level a way in for the monitor's wires, on the
-outline of release 1.0. Its layout is that of run R7, signed off at commit
-``2f5af0b``: the same RTL, netlist and flow settings as release 1.0, with these
-changes.
+outline of release 1.0. It is the layout built by one ``make signoff
+RECORD=1 THREADS=8`` from an empty build folder at commit ``b5bc138`` (run
+R9; its first complete run, R8 at ``b3a2783``, gave the same figures and the
+views committed at ``b5bc138``). R9 gives SIGNOFF PASS (29 groups, pending list empty), the
+project's own checks pass, and the router's count is 0. Commits after ``b5bc138`` change
+the documents and a comment in the Makefile, not the flow.
+
+What changed from release 1.0
+-----------------------------
+
+The RTL and the netlist are release 1.0's (58,850 cells); so are the flow's
+settings, except for these changes.
 
 - The die is fixed at 234.468 x 180.360 um in the floorplan, which stops
   when the netlist would take more than 55% of the core.
@@ -18,37 +27,68 @@ changes.
 - The ECO drops the clock nets' non-default rule before its route, which
   lets its buffer repair converge (run E1), and repairs in two rounds, the
   second on the first round's extraction.
+- The timing views are written with no driving cell on any input, since the
+  top level times its own drivers (run V1). Release 1.0's views held the
+  inputs' hold requirements up to 11.5 ps too low at FF.
+- OpenROAD runs under ``setarch -R``, without address randomization, since
+  the mirroring after detailed placement breaks ties by address (run D1).
 - ``make integration`` routes a net from the trial top's edge to every
   monitor stand-in pin of all four copies and feeds each stand-in from the
-  top grid (run I2).
+  top grid (runs I2, I3).
 
-On run R7's layout the whole ``signoff`` run gives SIGNOFF PASS (29 groups,
-pending list empty) and the project's own checks pass. ``make integration``
-on R7's abstract routes all 32 monitor nets of four copies with 0 overflows
-and 0 router violations, and joins every stand-in's supply pins to the top
-grid.
+Results
+-------
 
 ========================= ================================== =================
-Item                      Run R7 (release 1.0, run R6)       Limit
+Item                      Release 1.1, run R8 (release 1.0)  Limit
 ========================= ================================== =================
-setup, SS                 +32.5 ps (+8.4 ps)                 0
-hold, FF / SS / TT        +1.0 / +5.6 / +4.2 ps              0
+setup, SS                 +27.3 ps (+8.4 ps)                 0
+hold, FF / SS / TT        +1.05 / +20.2 / +12.0 ps           0
                           (+0.02 / +5.7 / +10.9 ps)
-clock slew, TT            43.6 ps (50.5 ps)                  60 ps
-port skew, SS             31.4 ps (28.9 ps)                  46.9 ps
-static drop, VDD / VSS    1.06% / 0.93% (1.45% / 1.34%)      2%
-placed cells              70,071 (71,240)                    about 50,000
+clock slew, TT            53.1 ps (50.5 ps)                  60 ps
+port skew, SS             28.3 ps (28.9 ps)                  46.9 ps
+memory clocks, SS         -12.4 to +10.2 ps                  30 ps
+static drop, VDD / VSS    1.05% / 0.93% (1.45% / 1.34%)      2%
+placed cells              70,143 (71,240)                    about 50,000
+SLVT share                6.6% (6.5%)                        32%
 power, workload at TT     59.6 mW (59.7 mW)                  reported
 router's final count      0 in the route and both ECO rounds 0
 ========================= ================================== =================
 
-Release 1.1 is issued only once one ``make signoff RECORD=1 THREADS=8``,
-started on an empty build folder at the release commit, gives SIGNOFF PASS
-with the project's own checks passing. That run has not been made yet. Run
-R7 rebuilt every stage from the floorplan on with the synthesis of release
-1.0 (the netlist is the same), and its ECO stages were redone after the
-change to two rounds, so its figures are those the release run should
-repeat, not yet proof that it does.
+Figures through the memories rest on their typical-only timing views and on
+their Liberty power, so they are estimates. The before-and-after table
+against R6 and R7 is in runs/r8_release_1_1.rst.
+
+What was run and what was not
+-----------------------------
+
+R8 and R9 each ran every stage, the whole ``signoff`` command and the
+project's own checks (the four-state reset check, the scan flush of all
+eight chains on the final netlist, the margin loop on the extraction, the
+floorplan check with the corridor, and the clock report). ``make
+integration`` passes on the committed abstract (run I3). Sign-off's DRC read
+92 of the die's 456 windows, and 49,000 markers in 18 rules that stock
+blocks break too were not judged. The layout was not timed flat inside a top
+level, the trial top was not timed and had no DRC, LVS or drop analysis, and
+coupling between top wires in the corridor and the block's wires was not
+extracted.
+
+Known weaknesses
+----------------
+
+- Hold at FF has 1.05 ps of margin beyond the 10 ps hold uncertainty. The
+  ``signoff`` manual reports, from another block on this kit, hold 4 to 6 ps
+  worse when a block is timed flat in its top level; that was not tried
+  here.
+- The monitor's pins and current are assumptions (Integration notes,
+  Monitor pins and supply).
+- The ECO rounds reroute the clock nets they touch at default spacing: 4 of
+  the tree's 183 non-default-rule nets in R8.
+- The runs repeat exactly only as far as was seen: R9 repeated R8 from the
+  clock repair on, but its clock tree stage mirrored one cell differently
+  (run D1).
+- The block has 70,143 placed cells against the requirements' estimate of
+  about 50,000, at the smallest ``KEPT_COEFFS`` the architecture accepts.
 
 Release 1.0
 ===========

@@ -44,14 +44,22 @@ Fix
 ---
 
 The Makefile runs every OpenROAD stage under ``setarch -R`` (commit
-b3a2783). Where the kernel refuses it, make warns and runs OpenROAD as it
+b3a2783), which takes the run-to-run randomization away. Where the kernel refuses it, make warns and runs OpenROAD as it
 is. The release run was started again from an empty build folder at
 b3a2783. Its clock tree stage mirrored 18,075 cells, and the same stage run
 again by ``make`` in a clean clone (a folder whose path has the same
 length, same command line) on that run's placed database gave a database
 equal byte for byte.
 
-Not checked: whether runs repeat from a checkout at a path of another length
-or with another environment. OpenROAD copies the environment into Tcl at
-start, so the lengths of its strings could move later addresses. The
-release runs were started from paths of one length with one command line.
+That did not make the stage repeat every time. Run R9, started by the same
+command line in a clean clone at a path of the same length, mirrored 18,076
+cells in its clock tree stage, as R7 had, where R8 (in the working checkout)
+mirrored 18,075. The clock repair stage's detailed placement then gave both
+runs the same database byte for byte, and so did global and detailed
+routing. So randomization is not the only thing that moves the addresses:
+OpenROAD copies the environment into Tcl at start, and the two checkouts
+differ in it (the build folder's link, the working directory's name), so the
+heap can differ by a few bytes. Not checked further: which of these moved
+it, and whether other stages have ties of the same kind. A run is therefore
+known to repeat exactly only where it was seen to (R9 against R8, from the
+clock repair on).

@@ -31,6 +31,9 @@ I2    987c230   integration     --        --          --        0        0     -
 R7    2f5af0b   GDS, sign-off   +32.5     0           +1.0 (FF) 0        0     23,101     70,071  monitor corridor, ECO in two rounds; PASS
 V1    adec6f0   R7 views        --        --          --        --       --    --         --      views without input driving cells; hold arcs +2.4 to +11.5 ps FF
 D1    adec6f0   clock tree      --        --          --        --       --    --         --      release run stopped: mirroring ties by address; setarch -R (b3a2783)
+R8    b3a2783   GDS, sign-off   +27.3     0           +1.05(FF) 0        0     23,106     70,143  setarch -R; FAIL on rebuilt only (views were R7's)
+I3    b5bc138   integration     --        --          --        0        0     --         --      committed abstract of release 1.1; passes
+R9    b5bc138   GDS, sign-off   +27.3     0           +1.05(FF) 0        0     23,106     70,143  release 1.1, clean clone, empty folder; PASS
 ===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
 
 Cells are synthesized cells for P1 and placed cells (taps left out) for P2

@@ -9,35 +9,28 @@ accumulates energy minus lambda times rate into the 8x8 margin. It is flat on
 ASAP7 at 1.0667 GHz (937.5 ps) at SS, with ten SRAM macros, and is hardened
 once and placed four times.
 
-**Status: release 1.0 is signed off (run R6, commit `7ebbf08`). Run R7,
-which adds a corridor for the monitor's wires, gives SIGNOFF PASS at commit
-`2f5af0b`, and release 1.1 waits for its one-run reproduction.** The figures
-below come from run R7 unless a row names another run.
+**Status: release 1.1 is signed off: one `make signoff RECORD=1 THREADS=8`
+from an empty build folder at commit `b5bc138` (run R9) gives SIGNOFF PASS
+and the own checks pass. Release 1.0 (run R6, commit `7ebbf08`) stays
+buildable from its commit.** The figures below come from run R8 (commit
+`b3a2783`), whose layout R9 repeated; R9 gave SIGNOFF PASS with 29 groups
+(runs/r9_signoff.txt, runs/r8_release_1_1.rst).
 
-R7 keeps the RTL, the netlist and the flow settings of release 1.0 and adds
-three things. The die is fixed at the frozen outline. A corridor runs from
-the keep-out to the north edge over the upper east window bank, on M7 along
-the strip and M5 to M7 over the keep-out, so that the top level can wire the
-thermal and process monitor (Integration notes, Monitor corridor). The ECO
-drops the clock nets' non-default rule before its route, which the router
-otherwise reads back as 788 spacing markers on an untouched layout (run E1),
-and repairs in two rounds. On R7's final layout `make signoff RECORD=1
-THREADS=8` gives **SIGNOFF PASS** with 29 groups passing and the pending list
-empty (runs/r7_monitor_corridor.rst, runs/r7_signoff.txt, runs/signoff.csv),
-and `scripts/own_checks.sh` passes. `make integration` on R7's abstract
-routes every monitor net of four copies with 0 overflows and 0 router
-violations and feeds every monitor stand-in from the top grid (run I2).
-
-R7 is not one run from an empty folder: its stages were redone on the content
-of their inputs across three commits (`987c230` to the detailed route, then
-the ECO change, then `2f5af0b`), as the record says. Release 1.1 is issued
-only when one `make signoff RECORD=1 THREADS=8`, started on an empty build
-folder at the release commit, repeats it. That run has not been made. Release
-1.0 was reproduced that way: one `make signoff THREADS=8` on a clean clone of
-commit `2592026` with an empty build folder and an empty HOME gave SIGNOFF
-PASS (30 groups, the record check holding all 16 figures equal to R6's), the
-router's count at 0 and the own checks passing, in 2 h 23 min. Release 1.0 and
-the plan for 1.1 are described in doc/release.rst.
+Release 1.1 keeps the RTL and netlist of release 1.0 and adds a corridor for
+the monitor's wires. The die is fixed at the frozen outline. A corridor runs
+from the keep-out to the north edge over the upper east window bank, on M7
+along the strip and M5 to M7 over the keep-out, so that the top level can
+wire the thermal and process monitor (Integration notes, Monitor corridor).
+The ECO drops the clock nets' non-default rule before its route, which the
+router otherwise reads back as 788 spacing markers on an untouched layout
+(run E1), and repairs in two rounds. The timing views carry no input driving
+cell, which had made the inputs' hold look up to 11.5 ps better at FF than
+it is (run V1). OpenROAD runs without address randomization, since one of
+its steps breaks ties by address and a first release run did not repeat run
+R7 (run D1). `make integration` on the committed abstract routes every
+monitor net of four copies with 0 overflows and 0 router violations and
+feeds every monitor stand-in from the top grid (run I3). Release notes:
+doc/release.rst; run record: runs/r8_release_1_1.rst.
 
 RTL freeze: the RTL was frozen at commit `0988112`, with the outline that
 54% starting utilization gave: die 234.468 x 180.360 um, 42,288.6 um2 (core
@@ -48,7 +41,7 @@ four modules are now declared packed (commit `bd17ad6`; see
 runs/index.rst). On that RTL the `rtl` and `equiv` checks pass on
 a synthesised netlist (7 of 7 and 6 of 6), and design, bench, coverage and
 mutants pass; the change was not proved equal to the old RTL by a tool.
-Runs R3, R5, R6 and R7 routed it, and the `rtl` check passes on their
+Runs R3, R5, R6, R7, R8 and R9 routed it, and the `rtl` check passes on their
 layouts. Synthesis gives 58,860 cells (the sign-off run counts 58,850).
 `make ci` on a clean clone at commit `987c230` with an empty HOME placed them
 (timing-driven, with the fitted layer RC, the corridor's obstructions in
@@ -57,9 +50,9 @@ exactly as R7's placement at eight threads, passed the floorplan check 8 of
 8, and took 8 minutes at six threads beside R7's detailed route. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-![Layout of run R7, flops coloured by unit](doc/figures/layout_r7.png)
+![Layout of release 1.1 (run R8), flops coloured by unit](doc/figures/layout_r8.png)
 
-*Layout of run R7, final database. Flops are coloured by unit, other cells
+*Layout of release 1.1 (run R8, repeated by R9), final database. Flops are coloured by unit, other cells
 grey, on a black ground. The eight window banks sit in two rows on the west
 side with the keep-out (red) between them, and the two context memories
 stand on the east edge. The monitor corridor (blue) runs from the keep-out
@@ -73,28 +66,28 @@ database of the sign-off run above. Earlier runs' pictures are in
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | nine bench runs pass on RTL; gatesim 18 of 18 on the synthesised and final netlists; coverage 100% of lines and branches; mutants 100% caught | R7 sign-off | met |
-| RTL to layout | final netlist matches the RTL | rtl (7 proofs) and equiv (6 of 6) pass | R7 sign-off | met |
-| Throughput | at most 384 cycles per CTU | 384 (`row_cycles` 23,093 for 60 CTUs) | R7 sign-off | met |
-| Setup, SS, 937.5 ps | slack >= 0, extracted | +32.5 ps (R6: +8.4 ps); shift mode +5.5 ns | R7 sign-off | met |
-| Hold, all corners, both modes | slack >= 0, extracted | +1.0 ps at FF (R6: +0.02 ps), +5.6 ps at SS, +4.2 ps at TT | R7 sign-off | met, 1 ps of margin |
-| Slew, capacitance | Liberty's 320 ps and limits | no pin over | R7 sign-off | met |
-| Port registers | within 5% of the period of the mean (sign-off) | port skew 31.4 ps at SS (limit 46.9) | R7 sign-off | met |
-| Memory clocks | within 30 ps of the registers' mean | -12.4 to +9.4 ps at SS, -5.1 to +8.2 ps at FF; port registers -28.3 to +31.4 ps | R7, `scripts/clock_report.tcl` | met |
-| Clock slew at TT | at most 60 ps | 43.6 ps worst (R6: 50.5 ps) | R7 sign-off | met |
-| Scan shift, 100 MHz | eight chains | eight chains of 1,533 to 1,534 flops, flushed on the final netlist | R7, `scripts/scan_flush.sh` | met |
+| Function | bit-exact against the reference model | nine bench runs pass on RTL; gatesim 18 of 18 on the synthesised and final netlists; coverage 100% of lines and branches; mutants 100% caught | R8 sign-off | met |
+| RTL to layout | final netlist matches the RTL | rtl (7 proofs) and equiv (6 of 6) pass | R8 sign-off | met |
+| Throughput | at most 384 cycles per CTU | 384 (`row_cycles` 23,093 for 60 CTUs) | R8 sign-off | met |
+| Setup, SS, 937.5 ps | slack >= 0, extracted | +27.3 ps (R6: +8.4 ps); shift mode +5.5 ns | R8 sign-off | met |
+| Hold, all corners, both modes | slack >= 0, extracted, 10 ps uncertainty | +1.05 ps at FF (R6: +0.02 ps), +20.2 ps at SS, +12.0 ps at TT | R8 sign-off | met, 1 ps of margin |
+| Slew, capacitance | Liberty's 320 ps and limits | no pin over (worst 260 ps at SS) | R8 sign-off | met |
+| Port registers | within 5% of the period of the mean (sign-off) | port skew 28.3 ps at SS (limit 46.9) | R8 sign-off | met |
+| Memory clocks | within 30 ps of the registers' mean | -12.4 to +10.2 ps at SS, -5.1 to +7.4 ps at FF; port registers -28.3 to +18.0 ps | R8, `scripts/clock_report.tcl` | met |
+| Clock slew at TT | at most 60 ps | 53.1 ps worst (R6: 50.5 ps) | R8 sign-off | met |
+| Scan shift, 100 MHz | eight chains | eight chains of 1,533 to 1,534 flops, flushed on the final netlist | R8, `scripts/scan_flush.sh` | met |
 | No unknown control output after reset | four-state run | passes | `scripts/xcheck.sh` (Icarus) | met on RTL |
-| Size | about 50,000 placed cells | 58,850 synthesized, 70,071 placed at `KEPT_COEFFS` = 6; the plan's corrected estimate for this design is about 72,500 (Size in the plan) | R7 sign-off, `flow/finish.tcl` | over the requirements' estimate |
-| SLVT share | at most 32% of cells | 6.6% of 70,071 | R7, `scripts/check_floorplan.py` | met |
-| Outline | 1.3:1, 54% starting utilization; die at most 42,289 um2 | 234.468 x 180.360 um die (42,288.6 um2), fixed in the floorplan, 54.08% | R7 sign-off (goals) | met, frozen |
-| Keep-out | 20 x 20 um, no cells, no M1 to M4 | no cell and no M1 to M4 shape inside, routed | R7, `scripts/check_floorplan.py` | met |
-| Monitor wiring | the top level can wire the monitor over each copy's keep-out | corridor on M7 (M5 to M7 over the keep-out), no block wire within two tracks of it; four copies' 32 monitor nets routed with 0 overflows and 0 router violations, each stand-in fed from the top grid by its own via stack | R7, `scripts/check_floorplan.py`, I2 on R7's abstract | met in the trial; the monitor's pins and current are assumed |
-| Pins | streams west, decisions east | as specified | R7 | met |
-| Signal and supply layers | signals M2 to M7, supplies to M9 | routing check passes with top layer M7 and supplies M9 | R7 sign-off | met |
-| Static IR drop | 2% per rail | VDD 1.06%, VSS 0.93% (the monitor's current is not in the block's grid) | R7 sign-off | met |
-| DRC, LVS | clean | detailed route and both ECO routes end at 0 router violations (the router's own full count); sign-off's DRC passes (92 of 456 windows; 49,013 markers under 18 rules that stock blocks break too, not judged); LVS passes (memories as black boxes) | R7 | met |
-| Margin loop | one cycle | +218.4 ps at SS, extracted, propagated clock | R7, `scripts/margin_loop.tcl` | met |
-| Power | reported | 59.6 mW on the workload at TT | R7 sign-off | reported |
+| Size | about 50,000 placed cells | 58,850 synthesized, 70,143 placed at `KEPT_COEFFS` = 6; the plan's corrected estimate for this design is about 72,500 (Size in the plan) | R8 sign-off, `flow/finish.tcl` | over the requirements' estimate |
+| SLVT share | at most 32% of cells | 6.6% of 70,143 | R8, `scripts/check_floorplan.py` | met |
+| Outline | 1.3:1, 54% starting utilization; die at most 42,289 um2 | 234.468 x 180.360 um die (42,288.6 um2), fixed in the floorplan, 54.08% | R8 sign-off (goals) | met, frozen |
+| Keep-out | 20 x 20 um, no cells, no M1 to M4 | no cell and no M1 to M4 shape inside, routed | R8, `scripts/check_floorplan.py` | met |
+| Monitor wiring | the top level can wire the monitor over each copy's keep-out | corridor on M7 (M5 to M7 over the keep-out), no block wire within two tracks of it; four copies' 32 monitor nets routed with 0 overflows and 0 router violations, each stand-in fed from the top grid by its own via stack | R8, `scripts/check_floorplan.py`; I3 on the committed abstract | met in the trial; the monitor's pins and current are assumed |
+| Pins | streams west, decisions east | as specified | R8 | met |
+| Signal and supply layers | signals M2 to M7, supplies to M9 | routing check passes with top layer M7 and supplies M9 | R8 sign-off | met |
+| Static IR drop | 2% per rail | VDD 1.05%, VSS 0.93% (the monitor's current is not in the block's grid) | R8 sign-off | met |
+| DRC, LVS | clean | detailed route and both ECO routes end at 0 router violations (the router's own full count); sign-off's DRC passes (92 of 456 windows; 49,000 markers under 18 rules that stock blocks break too, not judged); LVS passes (memories as black boxes) | R8 | met |
+| Margin loop | one cycle | +216.6 ps at SS, extracted, propagated clock | R8, `scripts/margin_loop.tcl` | met |
+| Power | reported | 59.6 mW on the workload at TT | R8 sign-off | reported |
 
 The requirements' size estimate of about 50,000 placed cells is missed at the
 smallest `KEPT_COEFFS` the architecture accepts (6). About 12,300 flops hold
@@ -103,7 +96,7 @@ which the plan makes registers, and hold buffers are the largest kind added
 by the flow (8,507 in R5; Size in the plan gives the growth by kind and
 unit). Nothing was padded or cut.
 
-The project's own checks on R7's final layout (`scripts/own_checks.sh`) all
+The project's own checks on R8's final layout (`scripts/own_checks.sh`) all
 pass: the four-state reset check, the scan flush of all eight chains, the
 margin loop on the extraction, the floorplan check (8 of 8, with the routed
 keep-out and corridor) and the clock report. The abstract check passes in
@@ -130,7 +123,8 @@ keep-out and corridor) and the clock report. The abstract check passes in
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
 Yosys with `read_slang`, Verilator, KLayout's Python module (`$PYTHON_EXE`)
-and Python 3.11. Nothing is installed from a registry.
+and Python 3.11, and `setarch` (util-linux), under which the Makefile runs
+OpenROAD without address randomization. Nothing is installed from a registry.
 
 ## Test command
 
@@ -168,40 +162,44 @@ database, where bank 1 stood at -32.9 ps).
 
 ## Closed and open
 
-Figures from run R7 (sign-off at commit `2f5af0b`).
+Figures from run R8 (commit `b3a2783`), repeated by run R9 (commit
+`b5bc138`, the release commit).
 
-Closed: every check of the `signoff` command on R7's layout (SIGNOFF PASS,
-pending list empty), among them the function on RTL, synthesised and final
-netlists, RTL to layout, setup and hold in both modes at SS, TT and FF, slew
-and capacitance, clock slew at TT, port skew, static IR drop, DRC, LVS,
-routing, the grid, the outline goal and the rebuilt views; the project's own
-checks (reset, scan flush, margin loop, floorplan with the corridor, memory
-clocks) and the abstract check; the router's own count at zero in the
-detailed route and both ECO rounds; the four-copy integration trial with
-every monitor net routed and every stand-in fed (run I2 on R7's abstract);
-the ECO's incremental route, whose failure came from the clock nets'
-non-default rule on reading back (run E1). Release 1.0 (R6) stays signed off
-and buildable from its commit.
+Closed: release 1.1, signed off by one `make signoff RECORD=1 THREADS=8`
+from an empty build folder at its commit (run R9): every check of the
+`signoff` command (SIGNOFF PASS, pending list empty), among them the
+function on RTL, synthesised and final netlists, RTL to layout, setup and
+hold in both modes at SS, TT and FF, slew and capacitance, clock slew at TT,
+port skew, static IR drop, DRC, LVS, routing, the grid, the outline goal and
+the rebuilt views; the project's own checks (reset, scan flush, margin loop,
+floorplan with the corridor, memory clocks) and the abstract check; the
+router's own count at zero in the detailed route and both ECO rounds; the
+four-copy integration trial with every monitor net routed and every stand-in
+fed (run I3, committed abstract); the ECO's incremental route (run E1); the
+views' input driving cells (run V1). Release 1.0 (R6) stays signed off and
+buildable from its commit.
 
 Open or weak, none of them judged by sign-off:
-- release 1.1 is not issued: R7's stages ran across three commits, and the
-  one `make signoff` from an empty build folder at the release commit has
-  not been made.
-- hold at FF has 1.0 ps of margin (a scan input in `u_desc`). Flat timing of
-  the block inside a top level has not been run, so what the top's clock
-  and loads do to these paths is not known, and the top level should time
-  the block flat before it relies on the views.
+- hold at FF has 1.05 ps of margin beyond the 10 ps uncertainty. The
+  `signoff` manual reports, for another block on this kit, hold 4 to 6 ps
+  worse when the block is timed flat inside its top level. Flat timing of
+  this block inside a top level has not been run, and the top level should
+  time it flat before it relies on the views.
 - the monitor's pins and current are not given in the requirements. The
   trial assumes eight signal pins and a supply pair on M4 and 0.2 mA a rail
   (Integration notes, Monitor pins and supply). Coupling between top wires
   in the corridor and block wires two tracks away was not extracted.
 - the ECO's route drops the clock nets' non-default rule, so a clock net
-  that it rips up is redrawn at default spacing. In R7 the two rounds
-  rerouted 2 of the 183 rule nets, the clock gate output of
-  `u_desc.g_slot[0].g_vector[14]` and the tree net below it
-  (`scripts/clock_rule_wires.py` on the detailed route's and the final
-  database). Sign-off's timing and clock slew pass with them as they are.
-- size: 70,071 placed cells against the requirements' estimate of about
+  that it rips up is redrawn at default spacing: in R8, 4 of the 183 rule
+  nets, the clock gate outputs of `u_desc.g_slot[0].g_vector[14]` and
+  `u_desc.g_slot[1].g_vector[6]` and the tree nets below them
+  (`scripts/clock_rule_wires.py`). Sign-off's timing and clock slew pass with
+  them as they are.
+- repeatability: OpenROAD runs without address randomization, and R9
+  repeated R8 byte for byte from the clock repair on, but R9's clock tree
+  stage mirrored one cell differently (run D1). Results are known to repeat
+  only at eight threads and as far as that was seen.
+- size: 70,143 placed cells against the requirements' estimate of about
   50,000.
 - the memories have a typical timing view only, so every slack through
   them is an estimate.
