@@ -149,7 +149,8 @@ clean:
 
 # Clock tree, routing and the final layout
 # These stages time both corners, so they read their own library list.
-ROUTE_TCL = flow/corners.tcl flow/reports.tcl flow/clock_balance.tcl flow/wire_rc.tcl constraints/func.sdc
+ROUTE_TCL = flow/corners.tcl flow/reports.tcl flow/clock_balance.tcl flow/hold_repair.tcl flow/wire_rc.tcl \
+	constraints/func.sdc
 
 $(BUILD)/stamps/clock_tree: $(BUILD)/3_3_place.odb flow/clock_tree.tcl flow/scan_restitch.tcl $(ROUTE_TCL) FORCE
 	$(call write_stamp,$(DONT_USE_CELLS))
@@ -274,6 +275,35 @@ integration: $(ABSTRACT)
 	fi; \
 	echo "integration: done in $$((SECONDS - start)) s"
 	@grep -E "^(Copy|Monitor|Grid|Pins|#macroNoAp|Integration)" $(BUILD)/integration/integration.log
+	@echo "integration clock: log in $(BUILD)/integration/integration_clock.log"
+	@start=$$SECONDS; \
+	if ! $(OPENROAD) scripts/integration_clock.tcl > $(BUILD)/integration/integration_clock.log 2>&1; then \
+	  grep -E "^FAIL" $(BUILD)/integration/integration_clock.log; \
+	  tail -30 $(BUILD)/integration/integration_clock.log; exit 1; \
+	fi; \
+	echo "integration clock: done in $$((SECONDS - start)) s"
+	@grep -E "^(Port registers|Clock (balance|top|at)|Integration clock)" $(BUILD)/integration/integration_clock.log
+
+# Flat timing of the copies in the trial top against the block alone, one sta session a
+# corner, on the top that make integration leaves and the final layout's netlist and SPEF
+# (from LAYOUT, the build folder unless named). SKIP_SPEF=u_engine_N leaves that copy's
+# SPEF out, which must fail.
+LAYOUT ?= $(BUILD)
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(BUILD)/flat
+	@status=0; \
+	for corner in slow fast; do \
+	  echo "flat timing $$corner: log in $(BUILD)/flat/flat_timing_$$corner.log"; \
+	  start=$$SECONDS; \
+	  if ! CORNER=$$corner THREADS=$(THREADS) LAYOUT=$(LAYOUT) SKIP_SPEF=$(SKIP_SPEF) sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > $(BUILD)/flat/flat_timing_$$corner.log 2>&1; then \
+	    status=1; \
+	  fi; \
+	  echo "flat timing $$corner: done in $$((SECONDS - start)) s"; \
+	  grep -E "^(FAIL|Clock|Balance|Endpoints|Worst|Ports|Flat timing)" $(BUILD)/flat/flat_timing_$$corner.log || true; \
+	done; \
+	exit $$status
 
 # Sign-off of the finished layout, then the project's own checks. Outside CI; RECORD=1
 # writes the run's figures to runs/signoff.csv.

@@ -27,6 +27,7 @@ foreach {corner tag} {slow SS fast FF typical TT} {
 source flow/reports.tcl
 source flow/clock_balance.tcl
 source flow/flavour_swap.tcl
+source flow/hold_repair.tcl
 # Rounds
 # The first round works on the detailed route. Its new wires and clock buffers move hold
 # by several ps once extracted (run R7: -2.2 ps after the swaps became -8.9 ps), so a
@@ -37,16 +38,23 @@ set output [dict get {1 5_3_eco 2 5_4_eco} $round]
 puts "ECO round $round on $input"
 read_db $build/$input.odb
 set ::clock_tree_built 1
-source constraints/func.sdc
 source flow/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The routed database's parasitics, extracted in a session of their own
+# The port budgets' reference register is picked on the extracted clock, so the
+# constraints come after the parasitics, which are then read again for the output loads
+# that the constraints set.
 foreach corner {slow fast typical} {
   read_spef -corner $corner $build/$input.spef
 }
+source constraints/func.sdc
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $build/$input.spef
+}
+report_port_reference clk
 
 # Clock pins whose slew at the typical corner is over the limit, by net: a dict from net
 # name to a list of {pin slew_ps}. Memory clock pins are among the register clock pins.
@@ -100,9 +108,9 @@ puts [format "setup %.1f ps, hold %.1f ps (scan_en free), %d slew or capacitance
 # The buffer repair below then works only on what the swaps left, at small margins, since
 # its few rerouted nets move sign-off's figures little.
 set setup_margin 3
-set hold_margin 1
+set hold_margin $hold_target
 set faster [::flavour_swap::setup 8]
-set slower [::flavour_swap::hold 3 [expr {min(8.0, [sta::worst_slack_cmd max] * 1e12)}]]
+set slower [::flavour_swap::hold [expr {$hold_target + 2}] [expr {min(8.0, [sta::worst_slack_cmd max] * 1e12)}]]
 set setup [sta::worst_slack_cmd max]
 set hold [::flavour_swap::hold_slack]
 puts [format "After %d faster and %d slower cells: setup %.1f ps, hold %.1f ps (scan_en free)" \
@@ -228,9 +236,7 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
   }
   repair_design -slew_margin 10
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports scan_en]
+  repair_hold $hold_margin
 
   # Leaf buffers that a move left with no sink, removed after the last new net (EST-0104)
   ::clock_balance::remove_orphans
@@ -299,6 +305,22 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
     }
   }
   puts "Neighbours' nets, rerouted: $freed"
+
+  # New clock nets take the tree's rule
+  set tree_rule [lindex [$block getNonDefaultRules] 0]
+  if {$tree_rule eq ""} {
+    set tree_rule NULL
+  }
+  set given 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_slew* [$inst getName]] && ![string match clock_delay* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$tree_rule ne "NULL" && $net ne "NULL" && [$net getWire] eq "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $tree_rule
+      incr given
+    }
+  }
+  puts "New clock nets given the tree's non-default rule: $given"
   global_route -end_incremental
   global_connect
 
@@ -342,20 +364,24 @@ if {$setup * 1e12 >= $setup_margin && $hold * 1e12 >= $hold_margin && $electrica
     }
   }
 
-  # Clock nets without their rule
+  # Routed clock nets without their rule
   # The router narrows a rule net to default width and spacing near its pins and stores
   # those pieces without the rule, but reads them back with it, so the untouched routed
-  # database alone gave 788 spacing markers on the clock nets (run E1). Dropping the rule
-  # before the route removes them; a clock net that this route rips up is redrawn with
-  # default spacing.
+  # database alone gave 788 spacing markers on the clock nets (run E1). The rule is
+  # dropped from every clock net that keeps its wires, which removes them, and kept on
+  # those that this route draws again.
   set cleared 0
+  set kept 0
   foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    if {[$net getWire] eq "NULL"} {
+      incr kept
+    } else {
       $net setNonDefaultRule NULL
       incr cleared
     }
   }
-  puts "Clock nets whose non-default rule was dropped before the route: $cleared"
+  puts "Clock nets of the non-default rule: $cleared keep their wires and lose the rule, $kept are routed again with it"
 
   # Only the freed nets are routed first. The router's later iterations work only around
   # its markers, and in run R5 they held 1,144 violations for 60 iterations, so this pass

@@ -118,3 +118,27 @@ proc report_port_registers {clock {limit 30.0}} {
     }
   }
 }
+
+# The register that the port budgets count from, against the mean at each corner
+proc report_port_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set pin [lindex $::outside end]
+  if {[llength $::outside] < 4 || $pin eq ""} {
+    puts "Port reference: none, the budgets count from the ideal clock"
+    return
+  }
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set line "Port reference [get_full_name $pin]:"
+  dict for {corner time} [dict get $arrivals $name] {
+    append line [format " %s %+.1f ps" $corner [expr {($time - [dict get $means $corner]) * 1e12}]]
+  }
+  puts "$line from the mean"
+}
+
+# Hold paths from the data inputs with the clock expanded, worst first
+proc report_input_hold {stage} {
+  global build
+  set inputs [get_ports {desc_* src_* fill_* dec_ready rst_n scan_in*}]
+  report_checks -path_delay min -from $inputs -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap} > $build/reports/${stage}_input_hold.txt
+}

@@ -3,10 +3,10 @@
 # The chains are stitched by location before the tree exists, so neighbours on a chain
 # often hang on different leaves of the tree, up to 100 ps apart, and each such shift
 # path then needs hold buffers. Once the tree is built, each chain keeps its flops (and
-# so its length and its band of the core) but takes them leaf by leaf: the leaves in the
-# order in which the chain first reaches them, and the flops of a leaf in their order on
-# the chain. Buffers that served only the old shift connections are left with no load
-# and are listed for removal.
+# so its length and its band of the core) but takes them leaf by leaf, visiting the
+# leaves depth first along the tree, and the flops of a leaf nearest first.
+# Buffers that served only the old shift connections are left with no load and are
+# listed for removal.
 
 namespace eval scan_restitch {
   variable orphans {}
@@ -76,56 +76,218 @@ namespace eval scan_restitch {
     return [list $scan_in_buffer $flops $scan_out_buffer]
   }
 
-  proc leaf_order {flops} {
-    set leaves {}
-    foreach flop $flops {
-      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  # Nets from the clock root down to a leaf net, through buffers, inverters and gates
+  proc ancestry {net} {
+    set path [list [$net getName]]
+    while {1} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} break
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set input [[$driver findITerm CLK] getNet]
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        set input [[$driver findITerm A] getNet]
+      } else {
+        break
+      }
+      if {$input eq "NULL"} break
+      set net $input
+      set path [linsert $path 0 [$net getName]]
+    }
+    return $path
+  }
+
+  # Depth-first order of the leaves
+  # Neighbouring leaves on a chain then share the deepest clock buffer they can, which is
+  # what the common path pessimism removal credits. Siblings go latest first, so a shift
+  # path runs from a later clock to an earlier one.
+  proc visit {node} {
+    upvar 1 children children arrival arrival
+    if {![info exists children($node)]} {
+      return [list $node]
+    }
+    set ranked {}
+    foreach child $children($node) {
+      lappend ranked [list $arrival($child) $child]
     }
     set order {}
-    dict for {leaf members} $leaves {
-      lappend order {*}$members
+    foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]] {
+      lappend order {*}[visit [lindex $entry 1]]
     }
     return $order
   }
 
+  proc leaf_order {flops} {
+    variable paths
+    variable clock_pins
+    set leaves {}
+    foreach flop $flops {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    array set children {}
+    array set sum {}
+    array set count {}
+    dict for {leaf members} $leaves {
+      set path [dict get $paths $leaf]
+      set pin [dict get $clock_pins [[lindex $members 0] getName]]
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {![dict size $times]} {
+        utl::error FLW 92 "[get_full_name $pin] has no clock arrival."
+      }
+      set time [lindex [dict values [lindex [dict values $times] 0]] 0]
+      set parent ""
+      foreach node $path {
+        if {![info exists count($node)]} {
+          set count($node) 0
+          set sum($node) 0.0
+          if {$parent ne ""} {
+            lappend children($parent) $node
+          }
+        }
+        incr count($node)
+        set sum($node) [expr {$sum($node) + $time}]
+        set parent $node
+      }
+    }
+    array set arrival {}
+    foreach node [array names count] {
+      set arrival($node) [expr {$sum($node) / $count($node)}]
+    }
+    set roots {}
+    dict for {leaf members} $leaves {
+      lappend roots [lindex [dict get $paths $leaf] 0]
+    }
+    set order {}
+    set last ""
+    foreach root [lsort -unique $roots] {
+      foreach leaf [visit $root] {
+        set members [nearest_walk [dict get $leaves $leaf] $last]
+        lappend order {*}$members
+        set last [lindex $members end]
+      }
+    }
+    return $order
+  }
+
+  # The flops of one leaf, each next the nearest to the last, from the previous leaf's end
+  proc nearest_walk {flops last} {
+    if {$last eq ""} {
+      set last [lindex $flops 0]
+    }
+    set walk {}
+    while {[llength $flops]} {
+      set best 0
+      set shortest Inf
+      for {set index 0} {$index < [llength $flops]} {incr index} {
+        set distance [hop $last [lindex $flops $index]]
+        if {$distance < $shortest} {
+          set shortest $distance
+          set best $index
+        }
+      }
+      set last [lindex $flops $best]
+      lappend walk $last
+      set flops [lreplace $flops $best $best]
+    }
+    return $walk
+  }
+
+  # Shared clock nets of two leaves, and the hop between two flops in um
+  proc common_depth {first second} {
+    variable paths
+    set depth 0
+    foreach a [dict get $paths $first] b [dict get $paths $second] {
+      if {$a ne $b} break
+      incr depth
+    }
+    return $depth
+  }
+
+  proc hop {from to} {
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  }
+
+  proc chain_figures {flops} {
+    set changes 0
+    set depths {}
+    set length 0.0
+    set previous ""
+    foreach flop $flops {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if {$previous ne ""} {
+        set length [expr {$length + [hop $previous_flop $flop]}]
+        if {$leaf ne $previous} {
+          incr changes
+          lappend depths [common_depth $previous $leaf]
+        }
+      }
+      set previous $leaf
+      set previous_flop $flop
+    }
+    return [list $changes $depths $length]
+  }
+
   proc restitch {chains} {
     variable orphans
+    variable paths
     set block [ord::get_db_block]
-    set before 0
-    set after 0
+    variable clock_pins
+    sta::worst_slack_cmd max
+    set clock_pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+      dict set clock_pins [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+    }
+    set paths {}
+    foreach flop [$block getInsts] {
+      if {![is_scan_flop $flop]} continue
+      set leaf [[$flop findITerm CLK] getNet]
+      if {![dict exists $paths [$leaf getName]]} {
+        dict set paths [$leaf getName] [ancestry $leaf]
+      }
+    }
+    set totals {before {0 {} 0.0} after {0 {} 0.0}}
     for {set index 0} {$index < $chains} {incr index} {
       lassign [chain $block $index] scan_in_buffer flops scan_out_buffer
       set ordered [leaf_order $flops]
-      set previous [[$scan_in_buffer findITerm Y] getNet]
-      set leaf ""
-      foreach flop $flops {
-        set this [[[$flop findITerm CLK] getNet] getName]
-        if {$this ne $leaf} { incr before }
-        set leaf $this
+      foreach {side list} [list before $flops after $ordered] {
+        lassign [dict get $totals $side] changes depths length
+        lassign [chain_figures $list] more deeper longer
+        dict set totals $side [list [expr {$changes + $more}] [concat $depths $deeper] [expr {$length + $longer}]]
       }
-      set leaf ""
+      set previous [[$scan_in_buffer findITerm Y] getNet]
       foreach flop $ordered {
         set si [$flop findITerm SI]
         set old [$si getNet]
         if {$old ne $previous} {
           $si disconnect
           $si connect $previous
-          lappend touched $old
         }
-        set this [[[$flop findITerm CLK] getNet] getName]
-        if {$this ne $leaf} { incr after }
-        set leaf $this
         set previous [[$flop findITerm QN] getNet]
       }
       set a [$scan_out_buffer findITerm A]
       if {[$a getNet] ne $previous} {
-        lappend touched [$a getNet]
         $a disconnect
         $a connect $previous
       }
       puts "Chain $index: [llength $ordered] flops"
     }
-    puts "Leaf changes along the chains: $before before, $after after"
+    dict for {side figures} $totals {
+      lassign $figures changes depths length
+      set histogram {}
+      foreach depth [lsort -integer $depths] {
+        dict incr histogram $depth
+      }
+      set mean [expr {[llength $depths] ? [tcl::mathop::+ {*}$depths] / double([llength $depths]) : 0}]
+      puts [format "Leaf changes %s the restitch: %d, common clock nets per change %.2f on average (%s), flop to flop %.0f um" \
+        $side $changes $mean [join [lmap {depth number} $histogram {string cat $depth: $number}] { }] $length]
+    }
 
     # Buffers whose output now drives nothing, followed up through buffer chains
     set changed 1

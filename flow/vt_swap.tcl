@@ -6,20 +6,25 @@
 source flow/corners.tcl
 source flow/reports.tcl
 source flow/flavour_swap.tcl
+source flow/hold_repair.tcl
 read_db $build/5_4_eco.odb
 set ::clock_tree_built 1
-source constraints/func.sdc
 source flow/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_4_eco.spef
 }
+source constraints/func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_4_eco.spef
+}
+report_port_reference clk
 
 # On run R5's final layout this extraction gave sign-off's own worst slack (-2.9 and
 # -5.8 ps), so small margins serve.
 set setup_margin 3
-set hold_margin 2
+set hold_margin $hold_target
 set setup [sta::worst_slack_cmd max]
 set hold [::flavour_swap::hold_slack]
 puts [format "Before the swaps: setup %.1f ps, hold %.1f ps (scan_en free)" \

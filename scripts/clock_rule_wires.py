@@ -1,4 +1,4 @@
-# Clock nets that a later stage rerouted without their non-default rule
+# Clock nets whose wires a later stage changed, and whether they kept the non-default rule
 # Usage: openroad -python -exit scripts/clock_rule_wires.py ROUTED.odb FINAL.odb
 import sys
 
@@ -34,5 +34,24 @@ if not clock:
 changed = [name for name in clock
            if final.findNet(name) is None or shapes(routed.findNet(name)) != shapes(final.findNet(name))]
 print(f"nets with a rule in the routed database: {len(clock)}, wires changed in the final one: {len(changed)}")
+
+
+def rule_paths(net):
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    count = [0, 0]
+    while paths.getNextPath(path):
+        count[path.rule is not None] += 1
+        while paths.getNextShape(odb.dbWirePathShape()):
+            pass
+    return count
+
+
 for name in changed:
-    print(f"  {name}")
+    net = final.findNet(name)
+    if net is None or net.getWire() is None:
+        print(f"  {name}: no wire in the final database")
+        continue
+    plain, ruled = rule_paths(net)
+    print(f"  {name}: {ruled} of {plain + ruled} wire paths drawn with a layer rule")
