@@ -106,14 +106,23 @@ namespace eval scan_restitch {
   # Neighbouring leaves on a chain then share the deepest clock buffer they can, which is
   # what the common path pessimism removal credits. Siblings go latest first, so a shift
   # path runs from a later clock to an earlier one.
+  # The chain keeps its first and last flop, which the scan ports reach and which the
+  # clock balancing has already brought to the mean. The subtree that holds the first
+  # goes first and the one that holds the last goes last, where the two part.
   proc visit {node} {
-    upvar 1 children children arrival arrival
+    upvar 1 children children arrival arrival first first last last
     if {![info exists children($node)]} {
       return [list $node]
     }
     set ranked {}
     foreach child $children($node) {
-      lappend ranked [list $arrival($child) $child]
+      set key $arrival($child)
+      if {[info exists first($child)]} {
+        set key Inf
+      } elseif {[info exists last($child)]} {
+        set key -Inf
+      }
+      lappend ranked [list $key $child]
     }
     set order {}
     foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]] {
@@ -158,18 +167,36 @@ namespace eval scan_restitch {
     foreach node [array names count] {
       set arrival($node) [expr {$sum($node) / $count($node)}]
     }
+    set first_flop [lindex $flops 0]
+    set last_flop [lindex $flops end]
+    array set first {}
+    array set last {}
+    foreach node [dict get $paths [[[$first_flop findITerm CLK] getNet] getName]] {
+      set first($node) 1
+    }
+    foreach node [dict get $paths [[[$last_flop findITerm CLK] getNet] getName]] {
+      if {![info exists first($node)]} {
+        set last($node) 1
+      }
+    }
     set roots {}
     dict for {leaf members} $leaves {
       lappend roots [lindex [dict get $paths $leaf] 0]
     }
-    set order {}
-    set last ""
+    set order [list $first_flop]
+    set last_walked $first_flop
     foreach root [lsort -unique $roots] {
       foreach leaf [visit $root] {
-        set members [nearest_walk [dict get $leaves $leaf] $last]
+        set members [lsearch -all -inline -not -exact [dict get $leaves $leaf] $first_flop]
+        set members [lsearch -all -inline -not -exact $members $last_flop]
+        if {![llength $members]} continue
+        set members [nearest_walk $members $last_walked]
         lappend order {*}$members
-        set last [lindex $members end]
+        set last_walked [lindex $members end]
       }
+    }
+    if {$last_flop ne $first_flop} {
+      lappend order $last_flop
     }
     return $order
   }
