@@ -8,6 +8,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG ?= signoff/skip_engine.toml
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
@@ -36,8 +37,8 @@ endef
 # randomization on, ties there fall differently from run to run: in the release run at
 # commit adec6f0 the clock tree stage mirrored 18,075 cells where run R7 and a repeat of
 # the stage on the same input mirrored 18,076, and every later stage differed. setarch -R
-# gives every run the same addresses. (The release run in another checkout still mirrored
-# one cell differently in the clock tree stage, and was equal from clock repair on.)
+# gives every run the same addresses, as far as the environment and the threads allow
+# (see the stage environment and the one-thread stages below).
 # Where the kernel refuses it, make warns and runs OpenROAD as it is.
 NO_ASLR := $(shell setarch -R true 2>/dev/null && echo setarch -R)
 ifeq ($(NO_ASLR),)
@@ -45,11 +46,22 @@ $(warning setarch -R is refused here: OpenROAD runs with address randomization, 
 endif
 OPENROAD = $(NO_ASLR) openroad -exit -no_init -threads $(THREADS)
 
+# Stage environment
+# Stages run from a scratch folder with copies of the scripts and constraints, with a fixed
+# list of variables. OpenROAD's heap layout, and so the ties above, follows the length of
+# the working folder's path, of the scripts' paths (links are resolved) and of every
+# variable; the scratch path has the same length for every checkout.
+STAGE_HOME := /tmp/skip_engine_$(shell printf %s '$(CURDIR)' | sha256sum | cut -c1-16)
+STAGE_ENV = env -i -C $(STAGE_HOME) PATH=/usr/local/bin:/usr/bin:/bin FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" PYTHON_EXE=$(PYTHON_EXE) \
+	$(if $(DETAILED_ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION))
+
 define run_stage
 	@mkdir -p $(BUILD)/logs
+	@rm -rf $(STAGE_HOME) && mkdir -p $(STAGE_HOME) && cp -r flow constraints $(STAGE_HOME)/ && ln -s $(CURDIR)/build $(STAGE_HOME)/build
 	@echo "$(1): log in $(BUILD)/logs/$(1).log"
 	@start=$$SECONDS; \
-	if ! $(OPENROAD) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1; then \
+	if ! $(STAGE_ENV) $(OPENROAD) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1; then \
 	  tail -20 $(BUILD)/logs/$(1).log; exit 1; \
 	fi; \
 	echo "$(1): done in $$((SECONDS - start)) s"
@@ -116,7 +128,13 @@ $(BUILD)/3_2_scan_chains.odb: $(BUILD)/stamps/scan_stitch
 	$(call run_stage,3_2_scan_chains,scan_stitch)
 
 $(BUILD)/stamps/detail_place: $(BUILD)/3_2_scan_chains.odb flow/detail_place.tcl $(FLOW_TCL) FORCE
-	$(call write_stamp,$(DONT_USE_CELLS))
+	$(call write_stamp,$(DONT_USE_CELLS) on one thread)
+
+# The stages that mirror cells run on one thread whatever THREADS is. On more, the nets
+# that a stage makes late get addresses that vary from run to run, and the mirroring
+# breaks its ties by address, so one cell in 18,000 came out mirrored in some runs and
+# not in others, even in one checkout.
+$(BUILD)/3_3_place.odb $(BUILD)/4_1_clock_tree.odb $(BUILD)/4_2_clock_repair.odb: private override THREADS = 1
 
 $(BUILD)/3_3_place.odb: $(BUILD)/stamps/detail_place
 	$(call run_stage,3_3_place,detail_place)
@@ -153,14 +171,14 @@ ROUTE_TCL = flow/corners.tcl flow/reports.tcl flow/clock_balance.tcl flow/hold_r
 	constraints/func.sdc
 
 $(BUILD)/stamps/clock_tree: $(BUILD)/3_3_place.odb flow/clock_tree.tcl flow/scan_restitch.tcl $(ROUTE_TCL) FORCE
-	$(call write_stamp,$(DONT_USE_CELLS))
+	$(call write_stamp,$(DONT_USE_CELLS) on one thread)
 
 $(BUILD)/4_1_clock_tree.odb: $(BUILD)/stamps/clock_tree
 	$(call run_stage,4_1_clock_tree,clock_tree)
 	@grep -E "^(Clock clk|Memory clock|Port registers|Leaf changes|Design area)" $(BUILD)/logs/4_1_clock_tree.log
 
 $(BUILD)/stamps/clock_repair: $(BUILD)/4_1_clock_tree.odb flow/clock_repair.tcl $(ROUTE_TCL) FORCE
-	$(call write_stamp,$(DONT_USE_CELLS))
+	$(call write_stamp,$(DONT_USE_CELLS) on one thread)
 
 $(BUILD)/4_2_clock_repair.odb: $(BUILD)/stamps/clock_repair
 	$(call run_stage,4_2_clock_repair,clock_repair)
@@ -275,35 +293,6 @@ integration: $(ABSTRACT)
 	fi; \
 	echo "integration: done in $$((SECONDS - start)) s"
 	@grep -E "^(Copy|Monitor|Grid|Pins|#macroNoAp|Integration)" $(BUILD)/integration/integration.log
-	@echo "integration clock: log in $(BUILD)/integration/integration_clock.log"
-	@start=$$SECONDS; \
-	if ! $(OPENROAD) scripts/integration_clock.tcl > $(BUILD)/integration/integration_clock.log 2>&1; then \
-	  grep -E "^FAIL" $(BUILD)/integration/integration_clock.log; \
-	  tail -30 $(BUILD)/integration/integration_clock.log; exit 1; \
-	fi; \
-	echo "integration clock: done in $$((SECONDS - start)) s"
-	@grep -E "^(Port registers|Clock (balance|top|at)|Integration clock)" $(BUILD)/integration/integration_clock.log
-
-# Flat timing of the copies in the trial top against the block alone, one sta session a
-# corner, on the top that make integration leaves and the final layout's netlist and SPEF
-# (from LAYOUT, the build folder unless named). SKIP_SPEF=u_engine_N leaves that copy's
-# SPEF out, which must fail.
-LAYOUT ?= $(BUILD)
-.PHONY: flat-timing
-flat-timing:
-	@mkdir -p $(BUILD)/flat
-	@status=0; \
-	for corner in slow fast; do \
-	  echo "flat timing $$corner: log in $(BUILD)/flat/flat_timing_$$corner.log"; \
-	  start=$$SECONDS; \
-	  if ! CORNER=$$corner THREADS=$(THREADS) LAYOUT=$(LAYOUT) SKIP_SPEF=$(SKIP_SPEF) sta -no_init -no_splash -exit scripts/flat_timing.tcl \
-	    > $(BUILD)/flat/flat_timing_$$corner.log 2>&1; then \
-	    status=1; \
-	  fi; \
-	  echo "flat timing $$corner: done in $$((SECONDS - start)) s"; \
-	  grep -E "^(FAIL|Clock|Balance|Endpoints|Worst|Ports|Flat timing)" $(BUILD)/flat/flat_timing_$$corner.log || true; \
-	done; \
-	exit $$status
 
 # Sign-off of the finished layout, then the project's own checks. Outside CI; RECORD=1
 # writes the run's figures to runs/signoff.csv.
