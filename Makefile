@@ -282,7 +282,9 @@ views-commit: $(VIEWS)/skip_engine_typical.lib
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # Four copies at a stand-in top level, from the committed abstract, with the monitor
-# stand-ins wired from the die edge through the corridor. Outside CI.
+# stand-ins wired from the die edge through the corridor. A clock tree from a clk port and
+# port registers on u_engine_0 follow, routed and extracted for flat timing, with the
+# registers' clock trimmed on the extracted wires. Outside CI.
 ABSTRACT ?= views/skip_engine.lef
 integration: $(ABSTRACT)
 	@mkdir -p $(BUILD)/integration
@@ -293,6 +295,39 @@ integration: $(ABSTRACT)
 	fi; \
 	echo "integration: done in $$((SECONDS - start)) s"
 	@grep -E "^(Copy|Monitor|Grid|Pins|#macroNoAp|Integration)" $(BUILD)/integration/integration.log
+	@for step in clock clock_trim; do \
+	  echo "integration $$step: log in $(BUILD)/integration/integration_$$step.log"; \
+	  start=$$SECONDS; \
+	  if ! $(OPENROAD) scripts/integration_$$step.tcl > $(BUILD)/integration/integration_$$step.log 2>&1; then \
+	    grep -E "^FAIL" $(BUILD)/integration/integration_$$step.log; \
+	    tail -30 $(BUILD)/integration/integration_$$step.log; exit 1; \
+	  fi; \
+	  echo "integration $$step: done in $$((SECONDS - start)) s"; \
+	  grep -E "^(Port registers|Clock (balance|top|trim|at)|Trim|Integration clock)" $(BUILD)/integration/integration_$$step.log; \
+	done
+
+# Flat timing of the copies in the trial top against the block alone, one sta session a
+# corner, on the top that make integration leaves and the final layout's netlist and SPEF
+# (from LAYOUT, the build folder unless named), with the port paths also timed on the
+# committed views (or those in FLAT_VIEWS). SKIP_SPEF=u_engine_N leaves that copy's SPEF out,
+# which must fail.
+LAYOUT ?= $(BUILD)
+FLAT_CORNERS ?= slow fast
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(BUILD)/flat
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  echo "flat timing $$corner: log in $(BUILD)/flat/flat_timing_$$corner.log"; \
+	  start=$$SECONDS; \
+	  if ! CORNER=$$corner THREADS=$(THREADS) LAYOUT=$(LAYOUT) FLAT_VIEWS=$(FLAT_VIEWS) SKIP_SPEF=$(SKIP_SPEF) sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > $(BUILD)/flat/flat_timing_$$corner.log 2>&1; then \
+	    status=1; \
+	  fi; \
+	  echo "flat timing $$corner: done in $$((SECONDS - start)) s"; \
+	  grep -E "^(FAIL|Clock|Balance|Endpoints|Worst|Ports|Run time|Flat timing)" $(BUILD)/flat/flat_timing_$$corner.log || true; \
+	done; \
+	exit $$status
 
 # Sign-off of the finished layout, then the project's own checks. Outside CI; RECORD=1
 # writes the run's figures to runs/signoff.csv.

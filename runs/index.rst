@@ -34,6 +34,11 @@ D1    adec6f0   clock tree      --        --          --        --       --    -
 R8    b3a2783   GDS, sign-off   +27.3     0           +1.05(FF) 0        0     23,106     70,143  setarch -R; FAIL on rebuilt only (views were R7's)
 I3    b5bc138   integration     --        --          --        0        0     --         --      committed abstract of release 1.1; passes
 R9    b5bc138   GDS, sign-off   +27.3     0           +1.05(FF) 0        0     23,106     70,143  release 1.1, clean clone, empty folder; PASS
+R10   575a8b5   GDS, sign-off   +32.5     0           +1.0 (FF) 0        0     --         --      release 1.1 flow rebuilt for F1; R7's figures; FAIL on rebuilt only
+F1    575a8b5   R10 flat        --        --          --        0        0     --         --      four copies flat: inside equal to alone within 0.01 ps; ports worse than views
+T1    (draft)   global route    --        --          +6.3      0        --    --         --      hold cells, depth-first restitch; GRT hold margin 18 stopped
+T2    b569b64   global route    +27.0     0           +13.0     0        --    --         65,181  hold buffers 3,042 against R10's 7,946 at global route
+D2    575a8b5   clock tree      --        --          --        --       --    --         --      no repeat in one checkout at 2 threads; fixed stage folder, one thread (2b5facd)
 ===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
 
 Cells are synthesized cells for P1 and placed cells (taps left out) for P2
