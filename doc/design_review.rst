@@ -211,3 +211,71 @@ in um.
        never flows in the block's grid.
      - the floorplan check on the routed layout (no block wire within two
        tracks), the release's sign-off drop, Integration notes
+
+Hold margin and recovery
+------------------------
+
+The plan for release 1.2's hold margin and hold buffer recovery was read
+before any of its flow runs, against release 1.1's plan, Integration notes,
+constraints and repair, clock and restitch stages, with figures from runs R5,
+C3 and R8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - In R5's input path the capture clock is 52 ps after the reference
+       register's at FF, while the port registers lie within 26 ps of the
+       mean. The rest is the derate on two clock paths without common credit,
+       or a reference picked before the parasitics. Clocking the input
+       registers at the mean still leaves about 41 ps.
+     - high
+     - The repair stages source the constraints after the parasitics and log
+       the reference's offset from the mean. The input requirement was split
+       from reports with the clock expanded. The reference lay within 1.2 ps
+       of the mean, and the 33 ps at FF is the derate, which one hold cell
+       covers, so port registers were not clocked earlier.
+     - trials T1 and T2 (input paths at clock repair, reference offsets at
+       clock repair and global route)
+   * - H2
+     - The fill port registers also drive the window banks' write data, whose
+       hold time is 50 ps, so clocking them earlier moves hold buffers from
+       the fill pins to the bank inputs.
+     - high
+     - The lever was not used. Hold buffers are counted by group and in
+       total, where the input and memory groups would show such a move.
+     - T2 and R11 (hold buffers by group at clock repair, global route and
+       the final database)
+   * - H3
+     - Chain leaves ordered by arrival across a band split near the root, so
+       CRPR credits little, each step needs about two buffers, and hops of
+       about 80 um add wire and load.
+     - medium
+     - The restitch visits the leaves depth first along the tree, later
+       siblings first, and the flops of a leaf nearest first, and keeps each
+       chain's first and last flop.
+     - T2 and R11 (leaf changes, shared clock nets per change, chain length,
+       shift-path hold buffers, setup at SS)
+   * - H4
+     - Flat and alone compared worst against worst is no loss, CRPR off shows
+       a false loss, and the ``clk`` pin's slew is what remains.
+     - medium
+     - ``scripts/flat_timing.tcl`` times both in one session from the same
+       SPEF, endpoint by endpoint, CRPR on with its credit reported, and gives
+       the pin's slew and latency.
+     - run F1 on the release 1.1 flow's layout (R10)
+   * - H5
+     - The planned clock levers move clocks by 5 to 20 ps, inside the
+       estimate's error, so a count at clock repair could accept a lever that
+       the extraction undoes.
+     - medium
+     - Clock repair and global route judged cell counts and overflow only. No
+       clock lever was used. The hold cells and the restitch were judged on
+       the extraction of a routed run.
+     - R11 (the ECO's extracted figures against global route's)

@@ -206,13 +206,28 @@ their arcs.
 
 Hold inside the block has 1.05 ps of margin at FF, beyond the
 specification's 10 ps hold uncertainty, 20.2 ps at SS and 12.0 ps at TT
-(sign-off of run R8, the block alone with an ideal clock source at
-``clk``). The ``signoff`` manual reports, from another block on this kit,
-hold inside a block timed flat in its top level 4 to 6 ps worse than alone;
-this project has no run of its own that shows it. The block has not been timed flat inside a
-top level, so what the top's clock and loads do to these paths is not
-known. The top level should time the block flat, or keep its own hold
-margin, before it relies on the views.
+(sign-off of run R8, the block alone with a BUFx4 driving ``clk``). Release
+1.2's flow keeps 5 ps at FF (the plan, Hold margin).
+
+Run F1 timed the layout of release 1.1's flow flat in the four-copy trial top
+and alone, in one session from the same SPEF, endpoint by endpoint. Inside
+every copy, in both modes at SS and FF, flat timing equalled the block alone
+within 0.01 ps, with the top's clock 80 to 198 ps late at the copies' pins at
+FF and a slew of 12.3 ps at FF and 17.8 ps at SS there (alone, 15.6 and
+29.4 ps). The top's clock path is common to every path inside a copy, and
+CRPR gives its derate back, so the block's own margin holds for a ``clk``
+slew between those values. A slower edge was not timed.
+
+At the ports the Liberty views are optimistic. In F1 the port paths of one
+copy, timed flat, were worse than the same paths timed with the views in the
+copy's place, in setup and in hold. In hold at FF the inputs lost 8 to 33 ps
+and the outputs 13 to 45 ps, and at SS up to 62 and 75 ps. With the top's
+derate on the view's cell the outputs' gap about halves, and the inputs' does
+not change. The likely cause is that the views fold no OCV into the block's
+own clock path. Until that is settled, the top level should time the block's
+ports flat, with the final netlist and SPEF, and balance its port registers
+to the block's mean as timed flat. In F1 the stand-in top's port registers,
+14.1 ps late at FF, missed hold by up to 25 ps on ``dec_data``.
 
 Scan
 ----
@@ -270,6 +285,9 @@ monitor wire over a copy outside the corridor (run I2). On release 1.0's
 abstract it fails (GRT-0116, 5,908 overflows), and on run R7's and on
 release 1.1's (the same abstract LEF) it passes (runs I2 and I3).
 
-The block is flat: it holds no hardened block of its own, so
-there is no hierarchy inside it to time flat. Flat timing of the block inside
-the top level has not been run.
+``make integration`` also gives the trial top a ``clk`` port, a buffered
+tree to the four copies' ``clk`` pins and port registers on ``u_engine_0``,
+routed and extracted, and ``make flat-timing`` then times the copies flat
+and alone and the ports flat and with the views (run F1). The block is flat:
+it holds no hardened block of its own, so there is no hierarchy inside it to
+time flat.

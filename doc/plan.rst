@@ -187,10 +187,17 @@ Every flop is a scan flop on one of eight balanced chains, stitched by
 placement from ``scan_in`` on the west edge to ``scan_out`` on the east edge.
 Each chain takes an eighth of the flops, in a band of the core from south to
 north, and runs through it in five strips. Once the clock tree is built, each
-chain keeps its flops but takes them leaf by leaf of the tree
-(``flow/scan_restitch.tcl``), so that most shift paths join two flops on the
-same clock leaf and need no hold buffer; on the database of the first full
-pass this cut the changes of leaf along the chains from 9,746 to 1,922.
+chain keeps its flops, and its first and last flop, but takes them leaf by
+leaf of the tree (``flow/scan_restitch.tcl``), so that most shift paths join
+two flops on the same clock leaf and need no hold buffer. The leaves are
+visited depth first along the tree, later siblings first, and the flops of a
+leaf nearest first. A shift path between two leaves then shares the deepest
+clock buffer it can, which is what common path pessimism removal credits
+against the 5% derate. On release 1.1's clock tree the changes of leaf fell
+from 9,741 to 1,867, and the clock nets that the two ends of such a step share
+rose from 12.0 (release 1.1's order, by the leaf that the chain reaches first)
+to 14.9 on average. The flop-to-flop length is 67,493 um, against 59,373 um in
+release 1.1 and 22,441 um before the restitch.
 The scan ports stand in the RTL, with ``scan_out`` tied low, and scan is
 inserted after synthesis. Clock gates are ICGx1 cells behind ``clock_gate``,
 one for each pipeline stage group, FIFO and configuration bank, with the test
@@ -224,11 +231,60 @@ buffers and two registers 36 um from their leaf buffer; the wire, not the
 driver, sets their slew, which is nearly equal at all three corners. The
 ECO runs twice, the second round on the first round's extraction, since the
 first round's new clock buffers and wires move hold by several ps once
-extracted (run R7), and each round drops the clock nets' non-default rule
-before it routes (run E1).
+extracted (run R7). Each round drops the non-default rule from the clock nets
+that keep their wires, which the router would otherwise read back as spacing
+markers (run E1), and keeps it on the clock nets that it routes again, new
+ones included.
 ``scripts/clock_report.tcl`` reports insertion delay, spread, the memory
 clocks and the port registers on the final database, and fails on a memory
 more than 30 ps, or a port register more than 46.875 ps, from the mean.
+
+Hold margin
+-----------
+
+The constraints give hold a 10 ps uncertainty, minimum input and output delays
+of 0 counted from the register nearest the registers' mean clock arrival, 5%
+OCV on cells and wires (10% on the memories) and the memories' 50 ps Liberty
+hold time. None of these changes here. On top of them the block keeps 5 ps of
+hold at FF, alone and extracted, in both modes, so that the top level's clock
+does not have to be exact.
+
+We set the margin to the larger of 5 ps and the worst loss of flat timing plus
+1 ps. In run F1 the four copies of release 1.1's flow were timed flat in the
+trial top, behind top clock latencies of 80 to 198 ps at FF, and compared with
+the block alone endpoint by endpoint. No endpoint inside a copy lost more than
+0.01 ps. The top's clock path is common to every path inside a copy, so CRPR
+gives its derate back, and the copy's first clock buffer is shared too. The
+margin is therefore 5 ps. It was shown for ``clk`` slews from 12 ps (F1's top)
+to 30 ps (the BUFx4 that sign-off puts on ``clk``). A slower edge at the pin
+was not timed.
+
+Each repair stage works to a margin of its own.
+
+=============== ============= ============ ==================================================
+Stage           Setup margin  Hold margin  Reason
+=============== ============= ============ ==================================================
+clock repair    5 ps          8 ps         placement estimate, repaired again at global route
+global route    27 ps         13 ps        95th percentile of the estimate's optimism (C3)
+ECO rounds      3 ps          5 ps         the block's margin, on the extraction
+swaps           3 ps          5 ps         the block's margin, on the extraction
+=============== ============= ============ ==================================================
+
+The flow estimates parasitics as in release 1.1, with the same fitted layer
+RC, so run C3's correlation still stands. Trial T1 carried the block's margin
+at global route too (18 ps), and found 8,704 endpoints to repair where 13 ps
+finds about 1,850. Its repair had not ended after 25 minutes, so the margin is
+left to the ECO. The ECO first swaps cells to slower flavours up to 7 ps, which
+moves no wire, and then repairs the rest with buffers to 5 ps.
+
+Hold is repaired with the RVT hold cells ``HB1xp67`` to ``HB4xp67``, which the
+platform's list of cells to avoid bars with every other ``*xp*`` cell. They are
+freed for each hold repair only (``flow/hold_repair.tcl``), and the resizer
+takes ``HB4xp67``, which gives about 34 ps at FF for 0.102 um2 against 11 to
+15 ps for 0.073 um2 from ``BUFx2``. A hold cell adds about 80 ps at SS, which
+some paths cannot take in setup (``scan_en`` into ``SE`` in trial T1), so
+``BUFx2`` repairs what the hold cells leave. Setup and slew repair and the
+flavour swaps keep to the stock list.
 
 Size
 ----
