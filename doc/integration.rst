@@ -223,10 +223,12 @@ copy, timed flat, were worse than the same paths timed with the views in the
 copy's place, in setup and in hold. In hold at FF the inputs lost 8 to 33 ps
 and the outputs 13 to 45 ps, and at SS up to 62 and 75 ps. With the top's
 derate on the view's cell the outputs' gap about halves, and the inputs' does
-not change. The likely cause is that the views fold no OCV into the block's
-own clock path. Until that is settled, the top level should time the block's
-ports flat, with the final netlist and SPEF, and balance its port registers
-to the block's mean as timed flat. In F1 the stand-in top's port registers,
+not change. ``write_timing_model`` ignores ``set_timing_derate`` (OpenROAD
+issue 4359), so the views are written without OCV: the top must derate the
+view's cell like any other, and even then the inputs' setup and hold
+constraints lack the 5% on the block's own clock path. Until the views carry
+it, the top level should time the block's ports flat, with the final netlist
+and SPEF, and balance its port registers to the block's mean as timed flat. In F1 the stand-in top's port registers,
 14.1 ps late at FF, missed hold by up to 25 ps on ``dec_data``.
 
 Scan

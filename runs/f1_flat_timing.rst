@@ -88,8 +88,8 @@ At the ports
 ------------
 
 The port paths of ``u_engine_0`` were timed flat and with the committed
-Liberty views in the copy's place. The script sets no derate on the view's
-cell, taking the views to carry the block's derate. Flat minus views, range
+Liberty views in the copy's place. The script set no derate on the view's
+cell, taking the views to carry the block's derate, which they do not. Flat minus views, range
 and mean, in ps:
 
 ====== ===================== ===================== ===================== =====================
@@ -108,13 +108,16 @@ is not a difference between R8 and R10. A second run at FF with the top's 5%
 derate on the view's cell as on any cell closed the outputs' setup gap
 (``dec`` +3.5 ps on average) and halved their hold gap (``dec`` -15.5 ps),
 and left the inputs as they were (hold -14.5 to -16.9 ps on average), since
-their setup and hold constraints are no delays that a derate scales. The
-likely cause is that ``write_timing_model`` folds no OCV into the block's
-own clock path, so the views lack about 5% of the block's clock latency on
-each side of a port path. That was not checked in the tool's source. Until
-it is settled, the views are optimistic at the ports, by up to 33 ps in hold
-at FF and 62 ps at SS on the inputs, and a top level must time the ports
-flat.
+their setup and hold constraints are no delays that a derate scales. That
+fits what OpenROAD's tracker says of ``write_timing_model``: it ignores
+``set_timing_derate`` (OpenROAD issue 4359, closed without a change), so the
+views are written without OCV. Their delay arcs are nominal and take the top's
+derate like any cell's, but their setup and hold constraints lack the 5% on
+the block's own clock path, about 14 ps at FF and 23 ps at SS on its mean
+latency, and more on late branches. So the views are optimistic at the
+ports, by up to 33 ps in hold at FF and 62 ps at SS on the inputs, and a top
+level must time the ports flat or add that margin. The tool's source was not
+read.
 
 Flat, ``u_engine_0``'s ports miss hold at the trial top's registers:
 ``capture_dec_data_7`` at -25.0 ps at FF, ``capture_dec_data_37`` at -9.2 ps
