@@ -117,7 +117,8 @@ the block's own clock path, about 14 ps at FF and 23 ps at SS on its mean
 latency, and more on late branches. So the views are optimistic at the
 ports, by up to 33 ps in hold at FF and 62 ps at SS on the inputs, and a top
 level must time the ports flat or add that margin. The tool's source was not
-read.
+read. ``scripts/flat_timing.tcl`` now gives the view's cell the top's derate,
+as in the second run.
 
 Flat, ``u_engine_0``'s ports miss hold at the trial top's registers:
 ``capture_dec_data_7`` at -25.0 ps at FF, ``capture_dec_data_37`` at -9.2 ps

@@ -416,8 +416,8 @@ if {[catch {
   # Port paths against the committed views
   # The session has linked the block's own module skip_engine, which a later link would
   # take before the view's cell of that name. The view and the top's netlist are therefore
-  # copied with the cell named skip_engine_view. The views were written with the block's
-  # derates set, so the copies as cells get none.
+  # copied with the cell named skip_engine_view. write_timing_model ignores the block's
+  # derates, so the copies as cells take the top's, like any cell.
   set stream [open $view]
   set text [read $stream]
   close $stream
@@ -446,8 +446,6 @@ if {[catch {
   check_annotation "the top with the views" $folder/annotation_views_$corner.txt
   top_constraints
   top_mode func
-  set_timing_derate -early -cell_delay 1.0 [get_lib_cells */skip_engine_view]
-  set_timing_derate -late -cell_delay 1.0 [get_lib_cells */skip_engine_view]
   if {[llength [get_cells -filter "ref_name == skip_engine_view" *]] != [llength $copies]} {
     error "the top with the views does not hold [llength $copies] copies as cells"
   }
