@@ -12,9 +12,21 @@ once and placed four times.
 **Status: release 1.1 is signed off: one `make signoff RECORD=1 THREADS=8`
 from an empty build folder at commit `b5bc138` (run R9) gives SIGNOFF PASS
 and the own checks pass. Release 1.0 (run R6, commit `7ebbf08`) stays
-buildable from its commit.** The figures below come from run R8 (commit
-`b3a2783`), whose layout R9 repeated; R9 gave SIGNOFF PASS with 29 groups
-(runs/r9_signoff.txt, runs/r8_release_1_1.rst).
+buildable from its commit.** The figures in the tables below come from run R8
+(commit `b3a2783`), whose layout R9 repeated (runs/r9_signoff.txt,
+runs/r8_release_1_1.rst).
+
+Release 1.2 is in progress and not signed off. Its flow repairs hold with
+the RVT hold cells, restitches the scan chains depth first along the clock
+tree, keeps 5 ps of hold at FF for the top level's clock, and runs the stages
+from a fixed scratch folder, the three that mirror cells on one thread, so
+that a run repeats in any checkout (run D2). The block timed flat in four
+copies of the trial top equalled the block alone within 0.01 ps inside every
+copy, while the Liberty views were optimistic at the ports by up to 33 ps in
+hold at FF, since they are written without OCV (run F1). At global route the
+new flow needs 3,042 hold buffers where release 1.1's flow needs 7,946 (trial
+T2). Run R11 is the first full run of that flow; its state is in
+runs/r11_release_1_2_trial.rst. No release run of 1.2 has been made.
 
 Release 1.1 keeps the RTL and netlist of release 1.0 and adds a corridor for
 the monitor's wires. The die is fixed at the frozen outline. A corridor runs
@@ -131,7 +143,8 @@ OpenROAD without address randomization. Nothing is installed from a registry.
     make ci
 
 This runs `signoff run signoff/skip_engine.toml --only lock,design,bench,mutants,coverage`,
-the flow through detailed placement at eight threads, `signoff run --early` on
+the flow through detailed placement (at eight threads, detailed placement on
+one), `signoff run --early` on
 the placed database, and `scripts/check_floorplan.py`, which holds the placed
 design to the floorplan and scan targets. `tb/run_bench.sh` runs the bench
 alone in about two seconds. Every stage is redone only when the content of
@@ -146,7 +159,8 @@ Outside CI:
 | `make signoff` | all of the above from a clean checkout, then the whole `signoff` run and `scripts/own_checks.sh` (`RECORD=1` records the figures) |
 | `make own-checks` | the project's own checks on the final layout |
 | `make views-commit` | copies the built LEF and Liberty models to `views/` |
-| `make integration` | four copies of the committed abstract at a stand-in top level, with a monitor stand-in over each keep-out wired through the corridor and fed from the top grid (runs I1, I2) |
+| `make integration` | four copies of the committed abstract at a stand-in top level, with a monitor stand-in over each keep-out wired through the corridor and fed from the top grid (runs I1, I2), and a clock tree to the copies with port registers on one copy, routed and extracted (run F1) |
+| `make flat-timing` | after `make integration`: the copies timed flat and alone, endpoint by endpoint, and the ports flat against the views, at SS and FF (`LAYOUT=` names the build folder of the final layout; run F1) |
 
 The project's own checks, each seen to fail on a bad input and failing when
 it cannot run: the four-state reset simulation (`scripts/xcheck.sh`), the
@@ -180,11 +194,15 @@ views' input driving cells (run V1). Release 1.0 (R6) stays signed off and
 buildable from its commit.
 
 Open or weak, none of them judged by sign-off:
-- hold at FF has 1.05 ps of margin beyond the 10 ps uncertainty. The
-  `signoff` manual reports, for another block on this kit, hold 4 to 6 ps
-  worse when the block is timed flat inside its top level. Flat timing of
-  this block inside a top level has not been run, and the top level should
-  time it flat before it relies on the views.
+- hold at FF has 1.05 ps of margin beyond the 10 ps uncertainty in release
+  1.1. Timed flat in four copies (run F1, on the release 1.1 flow's layout),
+  no endpoint inside a copy lost more than 0.01 ps, so release 1.2's flow
+  keeps 5 ps, the plan's floor.
+- the Liberty views are written without OCV (`write_timing_model` ignores
+  `set_timing_derate`), so they are optimistic at the ports: in F1 flat
+  timing was up to 33 ps worse in hold at FF on the inputs and 45 ps on the
+  outputs. The top level must derate the view's cell and time the ports flat
+  (Integration notes, Clock and timing). The views are not yet corrected.
 - the monitor's pins and current are not given in the requirements. The
   trial assumes eight signal pins and a supply pair on M4 and 0.2 mA a rail
   (Integration notes, Monitor pins and supply). Coupling between top wires
@@ -195,10 +213,12 @@ Open or weak, none of them judged by sign-off:
   `u_desc.g_slot[1].g_vector[6]` and the tree nets below them
   (`scripts/clock_rule_wires.py`). Sign-off's timing and clock slew pass with
   them as they are.
-- repeatability: OpenROAD runs without address randomization, and R9
-  repeated R8 byte for byte from the clock repair on, but R9's clock tree
-  stage mirrored one cell differently (run D1). Results are known to repeat
-  only at eight threads and as far as that was seen.
+- repeatability: release 1.1's clock tree and clock repair stages did not
+  repeat even in one checkout at more than one thread (run D2). Since commit
+  `2b5facd` the stages run from a fixed scratch folder with a fixed
+  environment, and detailed placement, the clock tree and clock repair on
+  one thread; four checkouts then gave equal clock tree databases. The later
+  stages keep `THREADS` and were not shown to repeat across checkouts.
 - size: 70,143 placed cells against the requirements' estimate of about
   50,000.
 - the memories have a typical timing view only, so every slack through
