@@ -1,3 +1,31 @@
+Release 1.2 (in progress)
+=========================
+
+Release 1.2 keeps release 1.1's RTL, netlist, outline, constraints and
+limits, and changes the flow after detailed placement. It is not signed off
+and has no release run yet.
+
+- Hold is repaired with the RVT hold cells ``HB1xp67`` to ``HB4xp67``, freed
+  for hold repair only, with ``BUFx2`` for what they leave (trials T1, T2).
+- The scan chains are restitched depth first along the clock tree, and keep
+  their first and last flop (T2).
+- The repair stages source the constraints after the parasitics, so the
+  port budgets count from a reference register picked on the clock's wires.
+- The block keeps 5 ps of hold at FF beyond the uncertainty, the plan's
+  floor, since timed flat in four copies it lost nothing inside a copy
+  (run F1). The ECO repairs to it on the extraction.
+- The ECO keeps the clock tree's non-default rule on the clock nets it
+  routes again, and gives it to new clock nets.
+- The stages run from a fixed scratch folder with a fixed environment, and
+  the three that mirror cells on one thread, so that a run repeats across
+  checkouts (run D2).
+- ``make integration`` gives the trial top a clock and port registers, and
+  ``make flat-timing`` times the copies flat (run F1).
+
+Known weaknesses found so far: the Liberty views are written without OCV and
+are optimistic at the ports (F1); the first full run of the flow is R11
+(runs/r11_release_1_2_trial.rst).
+
 Release 1.1
 ===========
 
