@@ -44,4 +44,5 @@ mean::
 
 With the rule kept on the clock nets that it routed again, and given to the
 five new ones, the round's router still ended at 0 (1,800 and 166 on the
-way). The 64 buffers bring hold to the block's 5 ps margin.
+way). The 64 buffers repair hold to the block's 5 ps margin on that round's
+estimate; round 2 reads the result extracted.
