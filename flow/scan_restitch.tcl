@@ -110,9 +110,15 @@ namespace eval scan_restitch {
   # clock balancing has already brought to the mean. The subtree that holds the first
   # goes first and the one that holds the last goes last, where the two part.
   proc visit {node} {
-    upvar 1 children children arrival arrival first first last last
+    upvar 1 children children arrival arrival first first last last leaves leaves
     if {![info exists children($node)]} {
       return [list $node]
+    }
+
+    # A clock net can drive flops and further buffers, and its own flops come first.
+    set order {}
+    if {[dict exists $leaves $node]} {
+      lappend order $node
     }
     set ranked {}
     foreach child $children($node) {
@@ -124,7 +130,6 @@ namespace eval scan_restitch {
       }
       lappend ranked [list $key $child]
     }
-    set order {}
     foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]] {
       lappend order {*}[visit [lindex $entry 1]]
     }
@@ -197,6 +202,9 @@ namespace eval scan_restitch {
     }
     if {$last_flop ne $first_flop} {
       lappend order $last_flop
+    }
+    if {[llength $order] != [llength $flops] || [llength [lsort -unique $order]] != [llength $flops]} {
+      utl::error FLW 94 "The restitch ordered [llength $order] flops of a chain of [llength $flops]."
     }
     return $order
   }
