@@ -38,6 +38,7 @@ R10   575a8b5   GDS, sign-off   +32.5     0           +1.0 (FF) 0        0     -
 F1    575a8b5   R10 flat        --        --          --        0        0     --         --      four copies flat: inside equal to alone within 0.01 ps; ports worse than views
 T1    (draft)   global route    --        --          +6.3      0        --    --         --      hold cells, depth-first restitch; GRT hold margin 18 stopped
 T2    b569b64   global route    +27.0     0           +13.0     0        --    --         65,181  hold buffers 3,042 against R10's 7,946 at global route
+R11   2b5facd   GDS, sign-off   +26.0     0           +2.5 (FF) 0        0     22,850     65,329  hold cells, new restitch; 9 flops off the chains; FAIL rebuilt, record, own checks
 D2    575a8b5   clock tree      --        --          --        --       --    --         --      no repeat in one checkout at 2 threads; fixed stage folder, one thread (2b5facd)
 ===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
 
