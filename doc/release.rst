@@ -22,9 +22,14 @@ and has no release run yet.
 - ``make integration`` gives the trial top a clock and port registers, and
   ``make flat-timing`` times the copies flat (run F1).
 
-Known weaknesses found so far: the Liberty views are written without OCV and
-are optimistic at the ports (F1); the first full run of the flow is R11
-(runs/r11_release_1_2_trial.rst).
+The first full run of the flow, R11, is not a release. Its restitch left
+nine flops off the scan chains (caught by the scan flush and the floorplan
+check, fixed since and not rerun), and its hold at FF, +2.5 ps, misses the
+block's 5 ps margin, since the last ECO round's own reroute cost about 3 ps.
+It otherwise passed 28 of sign-off's 30 groups with setup +26.0 ps, 3,205
+hold buffers (7,971 in release 1.1's flow), 65,329 placed cells, 10,281 um2
+and 59.3 mW (runs/r11_release_1_2_trial.rst). The Liberty views are written
+without OCV and are optimistic at the ports (run F1).
 
 Release 1.1
 ===========

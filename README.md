@@ -25,8 +25,15 @@ copies of the trial top equalled the block alone within 0.01 ps inside every
 copy, while the Liberty views were optimistic at the ports by up to 33 ps in
 hold at FF, since they are written without OCV (run F1). At global route the
 new flow needs 3,042 hold buffers where release 1.1's flow needs 7,946 (trial
-T2). Run R11 is the first full run of that flow; its state is in
-runs/r11_release_1_2_trial.rst. No release run of 1.2 has been made.
+T2). Run R11 (commit `2b5facd`), the first full run of that flow, routed
+with 0 router violations and passed 28 of sign-off's 30 groups (the two
+others, rebuilt views and recorded figures, fail for any run not yet
+committed), with setup +26.0 ps, hold +2.5 ps, 3,205 hold buffers against
+7,971 in release 1.1's flow, 65,329 placed cells, 10,281 um2 of cells and
+59.3 mW. It is not a release: its restitch left nine flops off the scan
+chains, which the scan flush and the floorplan check caught (fixed in
+`8697bfe`, not yet rerun), and its hold is short of the 5 ps margin
+(runs/r11_release_1_2_trial.rst). No release run of 1.2 has been made.
 
 Release 1.1 keeps the RTL and netlist of release 1.0 and adds a corridor for
 the monitor's wires. The die is fixed at the frozen outline. A corridor runs
@@ -207,7 +214,11 @@ Open or weak, none of them judged by sign-off:
   trial assumes eight signal pins and a supply pair on M4 and 0.2 mA a rail
   (Integration notes, Monitor pins and supply). Coupling between top wires
   in the corridor and block wires two tracks away was not extracted.
-- the ECO's route drops the clock nets' non-default rule, so a clock net
+- release 1.2 is open: the fixed restitch has not been run, R11's hold of
+  2.5 ps misses the block's 5 ps margin after the last ECO round's own
+  reroute (a third round or a larger round-2 margin is next), and the
+  views have to be made to carry OCV or the margin it needs.
+- release 1.1's ECO drops the clock nets' non-default rule, so a clock net
   that it rips up is redrawn at default spacing: in R8, 4 of the 183 rule
   nets, the clock gate outputs of `u_desc.g_slot[0].g_vector[14]` and
   `u_desc.g_slot[1].g_vector[6]` and the tree nets below them
