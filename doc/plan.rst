@@ -193,11 +193,12 @@ two flops on the same clock leaf and need no hold buffer. The leaves are
 visited depth first along the tree, later siblings first, and the flops of a
 leaf nearest first. A shift path between two leaves then shares the deepest
 clock buffer it can, which is what common path pessimism removal credits
-against the 5% derate. On release 1.1's clock tree the changes of leaf fell
-from 9,741 to 1,867, and the clock nets that the two ends of such a step share
-rose from 12.0 (release 1.1's order, by the leaf that the chain reaches first)
-to 14.9 on average. The flop-to-flop length is 67,493 um, against 59,373 um in
-release 1.1 and 22,441 um before the restitch.
+against the 5% derate. A clock net that drives flops and further buffers
+gives its own flops first. On release 1.1's clock tree the changes of leaf
+fell from 9,741 to 1,870, and the clock nets that the two ends of such a step
+share rose from 12.0 (release 1.1's order, by the leaf that the chain reaches
+first) to 14.9 on average. The flop-to-flop length is 67,551 um, against
+59,373 um in release 1.1 and 22,441 um before the restitch.
 The scan ports stand in the RTL, with ``scan_out`` tied low, and scan is
 inserted after synthesis. Clock gates are ICGx1 cells behind ``clock_gate``,
 one for each pipeline stage group, FIFO and configuration bank, with the test
