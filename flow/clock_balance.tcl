@@ -1,6 +1,7 @@
 # Clock arrival of single sinks: memories and registers on port paths
 #
-# signoff holds both within 30 ps of the registers' mean clock arrival at every corner.
+# Memory clocks must arrive within 30 ps of the registers' mean clock arrival at every
+# corner, and port registers within 46.875 ps (5% of the period, sign-off's port skew).
 # The tree builder balances them only coarsely, so after the tree, and again on global-route
 # parasitics, each such sink that is off the mean by more than a limit at the slow corner is
 # moved: an early sink gets buffers in front of its clock pin, and a late one is taken one

@@ -42,9 +42,9 @@ proc report_stage_timing {stage} {
 }
 
 # Registers on port paths: those that an input other than the clock and scan_en reaches
-# through logic alone, and those that reach an output. signoff holds them within 30 ps of
-# the registers' mean clock arrival at every corner. The result maps each register (or
-# memory) to its clock pin.
+# through logic alone, and those that reach an output. signoff holds them within 46.875 ps
+# (5% of the period) of the registers' mean clock arrival at every corner. The result maps
+# each register (or memory) to its clock pin.
 proc port_register_pins {} {
   set clock_pin_of {}
   foreach pin [sta::all_registers -clock_pins] {

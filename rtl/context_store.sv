@@ -6,6 +6,7 @@ module context_store (
   input  logic          rst_n,
   input  logic          rst_q,
   input  logic          scan_en,
+  input  logic          checks_on,
 
   input  logic          read_req,
   input  logic [11:0]   read_addr,
@@ -103,7 +104,7 @@ module context_store (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && rst_q && write_req) begin
+    if (rst_n && rst_q && checks_on && write_req) begin
       assert (!store_valid || write_go)
         else $error("context write buffer overrun");
     end

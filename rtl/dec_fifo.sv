@@ -4,6 +4,7 @@ module dec_fifo (
   input  logic            rst_n,
   input  logic            rst_q,
   input  logic            scan_en,
+  input  logic            checks_on,
 
   input  logic            push,
   input  logic [63:0]     push_data,
@@ -74,7 +75,7 @@ module dec_fifo (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && rst_q && push) begin
+    if (rst_n && rst_q && checks_on && push) begin
       assert (count != 4'd8 || pop)
         else $error("decision buffer overflow");
     end

@@ -66,6 +66,7 @@ module desc_unit (
   logic                current_slot;
   logic                next_slot;
 
+  logic                header_next;
   logic                take_header;
   logic                take_vector;
   logic                param_pending;
@@ -127,7 +128,8 @@ module desc_unit (
   assign beat_type = beat[127:124];
   assign beat_valid = skid_fill != 2'd0;
 
-  assign take_header = beat_valid & (beat_type == 4'd1) & !busy[next_slot];
+  assign header_next = beat_valid & (beat_type == 4'd1);
+  assign take_header = header_next & !busy[next_slot];
   assign take_vector = beat_valid & (beat_type == 4'd2) & header_seen & (vector_count[current_slot] != 5'd16);
   assign skid_pop = beat_valid & ((beat_type != 4'd1) | !busy[next_slot]);
 
@@ -184,8 +186,10 @@ module desc_unit (
           if (free_valid && free_slot == s[0]) begin
             busy[s] <= 1'b0;
           end
-          // A header closes the vector run of the slot before it, so a short run cannot stall the row
-          if (take_header) begin
+          // A header at the head of the skid closes the current slot's vector run, whether or not it can be
+          // taken yet. Its next slot frees only after the current CTU has started, so a run left open until
+          // the header is taken would stall the row after a short vector run.
+          if (header_next) begin
             vector_count[s] <= 5'd16;
           end else if (take_vector && current_slot == s[0]) begin
             vector_count[s] <= vector_count[s] + 5'd1;

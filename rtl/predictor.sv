@@ -8,6 +8,7 @@ module predictor (
   input  logic                rst_n,
   input  logic                rst_q,
   input  logic                scan_en,
+  input  logic                checks_on,
 
   input  logic [2:0]          next_blk_x,
   input  logic [2:0]          next_blk_y,
@@ -304,7 +305,7 @@ module predictor (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && rst_q && s1_load) begin
+    if (rst_n && rst_q && checks_on && s1_load) begin
       assert (late_row == (s1_column_zero ? up_row : s1_blk_y) && late_parity == (s1_blk_x[0] ^ !s1_column_zero))
         else $error("prepared neighbours belong to another block");
       assert (!(late_usable || !s1_column_zero) || late_bypass || context_decided[{late_row, late_parity}])

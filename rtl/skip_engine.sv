@@ -165,6 +165,8 @@ module skip_engine #(
   logic [18:0]          read_age;
   logic [18:0]          read_oldest;
   logic [18:0]          read_retire;
+  logic                 checks_armed;
+  logic                 checks_on;
 
   assign scan_out = 8'd0;
 
@@ -172,6 +174,19 @@ module skip_engine #(
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
   end
+
+  // Assertion enable
+  // A shift loads every register with chain data, so the assertions stay off from a shift until a reset
+  // has acted.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      checks_armed <= 1'b1;
+    end else if (scan_en) begin
+      checks_armed <= 1'b0;
+    end
+  end
+
+  assign checks_on = checks_armed & !scan_en;
 
   // Descriptors and configuration
   desc_unit u_desc (
@@ -271,6 +286,7 @@ module skip_engine #(
     .rst_n            (rst_n),
     .rst_q            (rst_q),
     .scan_en          (scan_en),
+    .checks_on        (checks_on),
     .next_blk_x       (next_blk_x),
     .next_blk_y       (next_blk_y),
     .next_slot        (next_slot),
@@ -315,6 +331,7 @@ module skip_engine #(
     .rst_n         (rst_n),
     .rst_q         (rst_q),
     .scan_en       (scan_en),
+    .checks_on     (checks_on),
     .read_req      (prefetch_req),
     .read_addr     (prefetch_addr),
     .read_take     (prefetch_take),
@@ -337,6 +354,7 @@ module skip_engine #(
     .rst_n           (rst_n),
     .rst_q           (rst_q),
     .scan_en         (scan_en),
+    .checks_on       (checks_on),
     .fill_valid      (fill_valid),
     .fill_data       (fill_data),
     .fill_ready      (fill_ready),
@@ -372,6 +390,7 @@ module skip_engine #(
     .rst_n     (rst_n),
     .rst_q     (rst_q),
     .scan_en   (scan_en),
+    .checks_on (checks_on),
     .src_valid (src_valid),
     .src_data  (src_data),
     .src_ready (src_ready),
@@ -518,6 +537,7 @@ module skip_engine #(
     .rst_n     (rst_n),
     .rst_q     (rst_q),
     .scan_en   (scan_en),
+    .checks_on (checks_on),
     .push      (done_valid),
     .push_data (decision),
     .dec_valid (dec_valid),
@@ -527,7 +547,8 @@ module skip_engine #(
   );
 
   // A block's result must be usable by its neighbours within 18 cycles of its first window read. Like
-  // every check here, it waits for rst_n and rst_q to be high, since registers start with power-up values.
+  // every check here, it waits for rst_n and rst_q to be high, since registers start with power-up values,
+  // and for checks_on.
   always_comb begin
     read_oldest = 19'd0;
     for (int k = 0; k < 19; k++) begin
@@ -548,7 +569,7 @@ module skip_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && rst_q) begin
+    if (rst_n && rst_q && checks_on) begin
       assert (!read_age[18] || read_retire[18])
         else $error("block result later than 18 cycles after its first window read");
     end

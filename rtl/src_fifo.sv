@@ -4,6 +4,7 @@ module src_fifo (
   input  logic            rst_n,
   input  logic            rst_q,
   input  logic            scan_en,
+  input  logic            checks_on,
 
   input  logic            src_valid,
   input  logic [127:0]    src_data,
@@ -76,7 +77,7 @@ module src_fifo (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && rst_q && pop) begin
+    if (rst_n && rst_q && checks_on && pop) begin
       assert (level != 4'd0)
         else $error("source read from an empty buffer");
     end

@@ -7,6 +7,7 @@ module window_store (
   input  logic              rst_n,
   input  logic              rst_q,
   input  logic              scan_en,
+  input  logic              checks_on,
 
   input  logic              fill_valid,
   input  logic [511:0]      fill_data,
@@ -235,11 +236,11 @@ module window_store (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && rst_q && s2_valid) begin
+    if (rst_n && rst_q && checks_on && s2_valid) begin
       assert (strip_full[word[3:1]] && (ring_column[2:0] < 3'd5 || strip_full[right_position]))
         else $error("window read of a strip that is not complete");
     end
-    if (rst_n && rst_q && fill_valid && fill_ready) begin
+    if (rst_n && rst_q && checks_on && fill_valid && fill_ready) begin
       assert (fill_level != 2'd3)
         else $error("fill buffer overflow");
     end
