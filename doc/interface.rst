@@ -36,10 +36,12 @@ Port           Dir   Width   Use
 ``scan_out``   out   8       Scan chain outputs (low in the RTL)
 ============== ===== ======= ===================================================
 
-Every output except ``dec_valid`` and ``dec_data`` changes only after a rising
-edge. ``dec_ready`` takes effect in the cycle in which it is seen: the beat on
-``dec_data`` is taken at the edge where ``dec_valid`` and ``dec_ready`` are
-high, and the next decision (if any) appears after that edge.
+Every output changes only after a rising edge. ``dec_ready`` takes effect in
+the cycle in which it is seen: the beat on ``dec_data`` is taken at the edge
+where ``dec_valid`` and ``dec_ready`` are high, and the next decision (if any)
+appears after that edge. Before its beat is taken, the source of an input
+stream may drop valid or change the data. An engine that holds no beat, CTU,
+strip or decision has all three readies high.
 
 Geometry
 --------
@@ -137,9 +139,10 @@ dead-zone offset as they stand after every earlier beat of the stream. A CTU
 always uses that copy, so a configuration beat affects exactly the CTUs whose
 headers follow it, whatever the timing.
 
-The engine holds at most two CTUs. A header (and the rest of the stream behind
-it) waits while both CTU slots are in use. A CTU slot is free again once the
-last decision of its CTU has been made.
+The engine holds at most two CTUs, one in each CTU slot. A header waits while
+both CTU slots are in use. The port takes it and one more beat into its
+two-beat buffer and then holds ``desc_ready`` low until a slot is free. A CTU
+slot is free again once the last decision of its CTU has been made.
 
 Source stream
 -------------
@@ -206,7 +209,8 @@ its ``ref_idx`` and its cost class.
   row, always available.
 * For ``j = 0`` the above context is that of block (i, 7) of the previous CTU
   row of the same slot. It is unavailable when the header has ``first_row``
-  set, or when its ``ref_idx`` differs from the block's own.
+  set, or when its ``ref_idx`` differs from the block's own. For a column
+  beyond the end of that row it is undefined.
 
 Candidate and carried vector
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,7 +307,9 @@ Ordering where requests meet
 Requests                                        Outcome
 =============================================== =================================
 configuration beat and CTU header               stream order, as above
-two CTU headers when both slots are busy        the second waits (desc_ready low)
+two CTU headers when both slots are busy        the second waits in the port's
+                                                buffer, and ``desc_ready`` is low
+                                                once the buffer is full
 fill beat and window read                       no read sees a strip before all
                                                 32 beats of it are written, and
                                                 no beat overwrites a strip that
@@ -312,8 +318,9 @@ context read and context write on one cycle     the write waits a cycle; a block
                                                 always reads the context left by
                                                 the previous row of its slot
 decision output and ``dec_ready`` low           the decision is held, and issue
-                                                stops once eight decisions are
-                                                held or in flight
+                                                stops once nine decisions are
+                                                held or in flight, one of them
+                                                on ``dec_data``
 beat offered in a reset cycle                   not accepted (ready low)
 =============================================== =================================
 
@@ -321,13 +328,15 @@ Reset
 -----
 
 ``rst_n`` is sampled at each rising edge. The engine is in reset during every
-cycle that follows an edge at which ``rst_n`` was low.
+cycle that follows an edge at which ``rst_n`` was low. Before the first edge at
+which ``rst_n`` is low the outputs are unknown.
 
 * In those cycles ``desc_ready``, ``src_ready``, ``fill_ready`` and
   ``dec_valid`` are low. In the first cycle after the last of them, the readies
   are high and a beat offered there is accepted normally.
 * A beat accepted at the edge where ``rst_n`` is first seen low is lost with
-  the rest of the traffic in the engine.
+  the rest of the traffic in the engine. A decision taken at that edge is
+  valid.
 * Reset empties every FIFO, drops every CTU, every held strip and every
   decision not yet taken, and returns the engine to the start of a row.
 * The configuration registers and the memories (window and above contexts)
@@ -343,7 +352,10 @@ its replay must not read them.
 Throughput
 ----------
 
-In the middle of a row the engine takes one CTU every 384 cycles: 256 cycles
-of 4x4 blocks and 128 fill beats. The ends of a row add a few dozen cycles.
-This holds when every stream offers a beat in every cycle and ``dec_ready`` is
-high.
+The figures here hold when every stream offers a beat in every cycle and
+``dec_ready`` is high. In the middle of a row the engine takes one CTU every
+384 cycles: 256 cycles of 4x4 blocks and 128 fill beats. A row of ``n`` CTUs
+sent on its own takes 384 n + 53 cycles from its first source beat to its last
+decision for ``n`` = 2 to 60, and 447 cycles for ``n`` = 1. Rows sent back to
+back take 384 n cycles each, within 10 cycles, counted from the last decision
+of the row before.

@@ -204,8 +204,9 @@ inserted after synthesis. Clock gates are ICGx1 cells behind ``clock_gate``,
 one for each pipeline stage group, FIFO and configuration bank, with the test
 enable tied to ``scan_en``. The tree is built from the ``clk`` pin, and every
 memory clock pin (25 fF) is a sink that the tree builder balances with the
-registers. Memory clocks, and the clocks of registers on port paths, must
-arrive within 30 ps of the registers' mean at every corner.
+registers. Memory clocks must arrive within 30 ps of the registers' mean at
+every corner, and the clocks of registers on port paths within 46.875 ps (5% of
+the period).
 
 The tree builder balances the branches behind clock gates only coarsely, so
 the clock tree stage balances them after the tree (``flow/clock_tree.tcl``
@@ -223,14 +224,14 @@ Global routing repeats the last two steps on its own parasitics, since routes
 move arrivals by up to 10 ps. After detailed routing, the ECO stage
 (``flow/eco.tcl``) reads the extracted wires at the slow, fast and typical
 corners and, before it repairs slew, setup and hold, gives each memory more
-than 15 ps early delay buffers, gives each group of clock pins whose slew at
+than 25 ps early delay buffers, gives each group of clock pins whose slew at
 the typical corner is over 54 ps (sign-off's limit is 60 ps) a buffer at its
-centre, and moves each port register more than 40 ps off the mean (the
-sign-off limit is 5% of the period, 46.875 ps). On the third pass the clock
-pins over 54 ps were two memory clock pins 30 and 52 um from their delay
-buffers and two registers 36 um from their leaf buffer; the wire, not the
-driver, sets their slew, which is nearly equal at all three corners. The
-ECO runs twice, the second round on the first round's extraction, since the
+centre, and moves each port register more than 40 ps off the mean. On the
+third pass the clock pins over 54 ps were two memory clock pins 30 and 52 um
+from their delay buffers and two registers 36 um from their leaf buffer; the
+wire, not the driver, sets their slew, which is nearly equal at all three
+corners.
+The ECO runs twice, the second round on the first round's extraction, since the
 first round's new clock buffers and wires move hold by several ps once
 extracted (run R7). Each round drops the non-default rule from the clock nets
 that keep their wires, which the router would otherwise read back as spacing
