@@ -52,7 +52,9 @@
       "+test=slots",
       "+test=clamp",
       "+test=bottom",
-      "+test=zero"
+      "+test=zero",
+      "+test=short_vectors",
+      "+test=scan_shift"
     ]
   },
   "spec": "doc/interface.rst",

@@ -106,8 +106,13 @@ assertion checks this for every block, so no stage can be added between the
 window read and the decision without removing one elsewhere.
 
 The scheduler also issues a block only when its four source beats are in the
-source FIFO, its CTU's header and 16 vector beats are in, and the decision
-FIFO has an entry for it and for every block in flight.
+source FIFO, its CTU is present, and the decision FIFO has an entry for it and
+for every block in flight. A CTU is present once its 16 vector beats are in,
+or once the next header reaches the head of the descriptor skid, since every
+beat ahead of that header has then been decoded. A short vector run thus
+leaves some vectors undefined but never stalls the row, even though the next
+header waits for the slot of the CTU before, which frees only after this
+CTU's blocks have issued.
 
 Pipeline
 --------
@@ -179,6 +184,10 @@ and of ``dec_valid`` also includes the raw ``rst_n``, so they are low in
 exactly the reset cycles and high again in the first cycle after reset, where
 an access is accepted normally. Configuration registers, the vector store and
 the memories have no reset.
+
+The RTL's assertions check invariants of functional operation, so they are
+off while ``scan_en`` is high and from a shift until the registered reset
+has been low, since a shift loads every register with chain data.
 
 Test and clocks
 ---------------

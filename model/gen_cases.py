@@ -235,6 +235,7 @@ class RowPlan:
     strips: int = None
     before_header: dict = field(default_factory=dict)
     among_vectors: dict = field(default_factory=dict)
+    vector_beats: dict = field(default_factory=dict)
     vector_override: object = None
     exact: list = None
 
@@ -271,7 +272,7 @@ class Case:
             self.desc.append(header_beat(plan.slot, c, plan.first_row, c == n - 1 and sent == n,
                                          plan.qps[c], lambdas[c], plan.ref_idx, junk))
             inserts = plan.among_vectors.get(c, {})
-            for b in range(model.VECTOR_BEATS):
+            for b in range(plan.vector_beats.get(c, model.VECTOR_BEATS)):
                 self.desc += inserts.get(b, [])
                 column = 8 * c + b // 2
                 rows = range(4 * (b % 2), 4 * (b % 2) + 4)
@@ -314,12 +315,17 @@ def write_case(folder, case, results, kept):
     write_hex(folder / "fill.hex", case.fill, 128)
     write_hex(folder / "dec.hex", [result.word for result in results], 16)
     write_hex(folder / "meta.hex", case.meta(kept, len(results)), 8)
+    if not all(result.known for result in results):
+        write_hex(folder / "care.hex", [result.care for result in results], 16)
 
 
 # Coverage of every case
 
 class Tally:
     def __init__(self, results):
+        # Only the short_vectors case may have undefined decisions, and it leaves them out here
+        if not all(r.known for r in results):
+            raise SystemExit("a case has decisions with undefined fields")
         self.results = results
         self.blocks = len(results)
         self.zero = sum(r.zero for r in results)
@@ -1217,6 +1223,106 @@ def check_zero(name, results, case):
     return tally
 
 
+def short_vectors_case():
+    case = Case("short_vectors")
+    case.configure()
+    scene = Scene(68, 3)
+    case.add_row(RowPlan(scene, slot=1, r=0, first_row=True, qps=[30, 32, 31], vector_beats={1: 8}))
+    case.add_row(RowPlan(scene, slot=1, r=1, first_row=False, qps=[31, 30, 33], vector_beats={2: 5}))
+
+    # Mostly noiseless, so that runs of skipped blocks carry vectors across the CTU that has none
+    quiet = Profile(noise=((0, 6), (1.0, 2), (2.5, 1)), wrong=0.05)
+    case.add_row(RowPlan(Scene(84, 3, profile=quiet), slot=4, r=0, first_row=True, qps=[29, 31, 30],
+                         vector_beats={1: 0}))
+    case.add_row(RowPlan(Scene(70, 2), slot=6, r=0, first_row=True, qps=[32, 30]))
+    return case
+
+
+def check_short_vectors(name, results, case):
+    known = [r for r in results if r.known]
+    tally = Tally(known)
+    check_common(name, tally)
+    by_ctu = {}
+    for r in results:
+        by_ctu.setdefault(id(r.ctu), []).append(r)
+    ctus = list(by_ctu.values())
+    short = []
+    for plan in case.rows:
+        short += [(plan, c) for c in plan.vector_beats]
+    require(name, {beats for plan in case.rows for beats in plan.vector_beats.values()} >= {0, 8},
+            "no CTU with 0 or with 8 vector beats")
+    require(name, any(plan.vector_beats.get(plan.n - 1) is not None for plan in case.rows),
+            "no short last CTU of a row")
+    require(name, all(c > 0 for _, c in short), "a short CTU is the first of its row")
+
+    # The rows come one after another, so CTUs are in stream order
+    start = 0
+    for plan in case.rows:
+        row = ctus[start:start + plan.n]
+        start += plan.n
+        for c, beats in plan.vector_beats.items():
+            blocks = row[c]
+            require(name, blocks[0].ctu.vector_beats == beats, f"CTU {c} of a row got the wrong vector beats")
+            require(name, any(not r.known for r in blocks),
+                    f"CTU {c} with {beats} vector beats has no undefined block")
+            if c + 1 < plan.n:
+                later = row[c + 1]
+                require(name, any(r.known and not r.skip for r in later),
+                        "the CTU after a short one has no defined coded block")
+    last = case.rows[-1].n
+    require(name, all(r.known for ctu in ctus[-last:] for r in ctu), "the last row is not wholly defined")
+    tally.extra = (f"\n{name:8s} undefined blocks {len(results) - len(known)} of {len(results)},"
+                   f" short CTUs {len(short)}")
+    return tally
+
+
+def right_edge_vectors(plan, i, j):
+    """Rightward coarse vectors in the last four block columns of a row, so
+    that the last blocks of the row read at its right edge."""
+    if i < 8 * plan.n - 4:
+        return None
+    rng = random.Random(f"right:{plan.scene.seed}:{plan.r}:{i}:{j}")
+    return rng.randint(94, 140), rng.randint(-20, 20)
+
+
+def scan_shift_cases():
+    first = Case("scan_shift/a")
+    first.configure()
+    scenes = (Scene(90, 3), Scene(91, 2))
+    for r in range(2):
+        first.add_row(RowPlan(scenes[0], slot=2, r=r, first_row=r == 0, qps=[28, 31, 33],
+                              vector_override=right_edge_vectors))
+        first.add_row(RowPlan(scenes[1], slot=5, r=r, first_row=r == 0, qps=[32, 30],
+                              vector_override=right_edge_vectors))
+
+    second = Case("scan_shift/b")
+    table = (2, 22, 36, 47, 55, 61, 66, 70, 74, 77, 80, 83, 86, 88, 91, 93)
+    second.configure(table=table, offsets=skip_offsets(0.5), dead_zone=120)
+    scenes = (Scene(92, 2), Scene(93, 3))
+    for r in range(2):
+        second.add_row(RowPlan(scenes[0], slot=2, r=r, first_row=r == 0, qps=[34, 29], ref_idx=4,
+                               vector_override=right_edge_vectors))
+        second.add_row(RowPlan(scenes[1], slot=5, r=r, first_row=r == 0, qps=[27, 30, 35], ref_idx=1,
+                               vector_override=right_edge_vectors))
+    return first, second
+
+
+def check_scan_shift(name, results, case):
+    tally = Tally(results)
+    check_common(name, tally)
+    check_mix(name, tally)
+    require(name, all(plan.first_row == (plan.r == 0) for plan in case.rows), "a row has the wrong first_row")
+    require(name, {r.ctu.slot for r in results if r.j == 0 and r.origin == "above"} == {2, 5},
+            "a slot never carries an above vector at j = 0")
+    start = 0
+    for plan in case.rows:
+        tail = results[start + 64 * plan.n - 16:start + 64 * plan.n]
+        start += 64 * plan.n
+        require(name, sum(r.clamped[0] == model.FX_LIMIT for r in tail) >= 4,
+                "the last blocks of a row do not read at its right edge")
+    return tally
+
+
 def case_list(kept):
     return [
         ("workload", workload_case, check_workload),
@@ -1226,6 +1332,7 @@ def case_list(kept):
         ("clamp", clamp_case, check_clamp),
         ("bottom", bottom_case, check_bottom),
         ("zero", lambda: zero_case(kept), check_zero),
+        ("short_vectors", short_vectors_case, check_short_vectors),
     ]
 
 
@@ -1254,6 +1361,13 @@ def main():
     write_case(args.out / "reset", post, post_results, args.kept_coeffs)
     print(Tally(pre_results).line(pre.name))
     print(tally.line(post.name))
+
+    # Every shift is followed by a reset, so each part starts from a fresh engine
+    for case in scan_shift_cases():
+        results = model.SkipEngine(args.kept_coeffs).run(case.desc, case.src, case.fill)
+        tally = check_scan_shift(case.name, results, case)
+        write_case(args.out / case.name, case, results, args.kept_coeffs)
+        print(tally.line(case.name))
 
 
 if __name__ == "__main__":

@@ -21,6 +21,10 @@ BEAT_RATE = 3
 BEAT_OFFSETS = 4
 BEAT_DEAD_ZONE = 5
 
+# Decision bits that hold whatever a block's candidate is (slot, position and ref_idx)
+POSITION_MASK = (1 << 15) - 1 | 0xF << 19
+FULL_MASK = (1 << 64) - 1
+
 MATRIX = (
     (64, 64, 64, 64),
     (83, 36, -36, -83),
@@ -133,10 +137,11 @@ class Ctu:
     dead_zone: int
     vectors: dict = field(default_factory=dict)
     vector_beats: int = 0
+    closed: bool = False
 
     @property
     def complete(self):
-        return self.vector_beats == VECTOR_BEATS
+        return self.vector_beats == VECTOR_BEATS or self.closed
 
 
 def parse_header(data, config):
@@ -203,14 +208,25 @@ class Context:
     vector: tuple
     ref_idx: int
     cost: int
+    known: bool = True
 
 
 POISONED = "poisoned"
 
 
 def candidate(left, above, coarse):
+    """The candidate vector and where it comes from.
+
+    The vector is None when it is undefined. That is the case for a missing
+    coarse vector and for an available neighbour whose own candidate is
+    undefined, because its skip flag then decides nothing.
+    """
+    if left is not None and not left.known:
+        return None, "left"
     if left is not None and left.skip:
         return left.vector, "left"
+    if above is not None and not above.known:
+        return None, "above"
     if above is not None and above.skip:
         return above.vector, "above"
     return coarse, "coarse"
@@ -309,13 +325,30 @@ class BlockResult:
     cost: int
     rate: int
     word: int
+    known: bool = True
+
+    @property
+    def care(self):
+        """Bits of the word that the engine must match."""
+        return FULL_MASK if self.known else POSITION_MASK
 
     def context(self):
-        return Context(self.skip, self.vector, self.ctu.ref_idx, self.cost)
+        return Context(self.skip, self.vector, self.ctu.ref_idx, self.cost, self.known)
+
+
+def undefined_block(i, j, ctu, origin):
+    """A block whose candidate is undefined. Only its position fields are kept in the word."""
+    return BlockResult(
+        i=i, j=j, ctu=ctu, vector=None, origin=origin, rounded=None, clamped=None, columns=[],
+        energies=[], levels=[], rates=[], terms=[], margin=None, zero=None, skip=None, cost=None,
+        rate=None, word=pack_decision(ctu, i, j, False, False, 0, (0, 0), 0), known=False,
+    )
 
 
 def decide_block(i, j, ctu, left, above, window, sources, right_limit, kept):
-    vector, origin = candidate(left, above, ctu.vectors[i % 8, j])
+    vector, origin = candidate(left, above, ctu.vectors.get((i % 8, j)))
+    if vector is None:
+        return undefined_block(i, j, ctu, origin)
     rounded, (fx, fy) = round_vector(*vector)
 
     columns, energies, levels, rates, terms = [], [], [], [], []
@@ -397,8 +430,9 @@ class SkipEngine:
         for data in beats:
             beat_type = bits(data, 127, 124)
             if beat_type == BEAT_HEADER:
-                if self.current is not None and not self.current.complete:
-                    raise StreamError("header before all 16 vector beats of the previous CTU")
+                # A header ends the vector run of the CTU before it. Its missing vectors stay undefined.
+                if self.current is not None:
+                    self.current.closed = True
                 ctu = parse_header(data, self.config)
                 if row is None:
                     row = Row([])

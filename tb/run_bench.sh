@@ -15,6 +15,8 @@ runs=(
   "+test=bottom"
   "+test=zero"
   "+test=reset"
+  "+test=short_vectors"
+  "+test=scan_shift"
 )
 period="+period_ns=0.9375"
 
@@ -137,7 +139,7 @@ for run in "${runs[@]}"; do
     verdict="FAIL"
     failures=$((failures + 1))
   fi
-  printf '%-24s %-5s %4d.%d s  %s\n' "$name" "$verdict" $((tenths / 10)) $((tenths % 10)) "$(grep -m1 'BENCH FAIL' "$log" || grep '^FIGURE' "$log" | tr '\n' ' ')"
+  printf '%-24s %-5s %4d.%d s  %s\n' "$name" "$verdict" $((tenths / 10)) $((tenths % 10)) "$(grep -m1 'BENCH FAIL' "$log" || grep -m1 -E '%Error|Assertion failed' "$log" || grep '^FIGURE' "$log" | tr '\n' ' ')"
 done
 tenths=$((($(date +%s%N) - total_start) / 100000000))
 

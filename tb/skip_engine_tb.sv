@@ -28,6 +28,21 @@ module skip_engine_tb;
   // its oldest strip.
   localparam int RING_PAUSE = 40;
 
+  // Each scan shift starts up to SHIFT_DELAY cycles after a chosen decision and lasts SHIFT_MIN to
+  // SHIFT_MAX cycles of the 10 ns shift clock, and a reset of SCAN_RESET_CYCLES follows it. The chosen
+  // decision lies TAIL_END to TAIL_END + TAIL_SPAN - 1 decisions before the end of a row that another
+  // row follows. The shift then catches blocks in flight at the row's right edge while the next row's
+  // strips are being written, which is where a shifted state is most likely to trip a check.
+  localparam int SCAN_SHIFTS = 6;
+  localparam int SHIFT_MIN = 200;
+  localparam int SHIFT_MAX = 1000;
+  localparam int SHIFT_DELAY = 8;
+  localparam int TAIL_END = 3;
+  localparam int TAIL_SPAN = 14;
+  localparam int SCAN_RESET_CYCLES = 2;
+  localparam int MAX_ROWS = 16;
+  localparam real SHIFT_PERIOD_NS = 10.0;
+
   localparam int DESC = 0;
   localparam int SRC = 1;
   localparam int FILL = 2;
@@ -35,6 +50,11 @@ module skip_engine_tb;
   localparam int RESET_PENDING = 0;
   localparam int RESET_ACTIVE = 1;
   localparam int RESET_DONE = 2;
+
+  localparam int SCAN_TRAFFIC = 0;
+  localparam int SCAN_SHIFT = 1;
+  localparam int SCAN_RESET = 2;
+  localparam int SCAN_RESUME = 3;
 
   // DUT ports
   logic         clk = 1'b0;
@@ -81,6 +101,7 @@ module skip_engine_tb;
   logic [127:0] src_beats [SRC_CAPACITY];
   logic [511:0] fill_beats [FILL_CAPACITY];
   logic [63:0]  dec_expected [DEC_CAPACITY];
+  logic [63:0]  dec_care [DEC_CAPACITY];
   logic [31:0]  meta_words [META_CAPACITY];
   bit           src_pause_point [SRC_CAPACITY];
   bit           src_row_seven [SRC_CAPACITY];
@@ -93,6 +114,7 @@ module skip_engine_tb;
   int dec_count [2] = '{0, 0};
   int kept_coeffs [2];
   int row_count [2];
+  int row_end [2][MAX_ROWS];
   bit partial_row [2];
   int row0_ctus [2];
   int row0_decisions [2];
@@ -109,7 +131,10 @@ module skip_engine_tb;
   bit workload_mode;
   bit stall_mode;
   bit reset_mode;
+  bit short_mode;
+  bit scan_mode;
   int cycle_cap;
+  real half_period_ns;
 
   // Traffic state
   int cycle = 0;
@@ -151,6 +176,16 @@ module skip_engine_tb;
   int mid_reset_cycle;
   int pre_decisions;
   bit post_first_checked;
+
+  // Scan shift state
+  bit judging;
+  int shift_state;
+  int shifts_done;
+  int shift_after;
+  int shift_delay;
+  int shift_length;
+  int shift_left;
+  int scan_reset_left;
 
   // Ready stability
   bit mid_sampled;
@@ -202,6 +237,20 @@ module skip_engine_tb;
     if ((field == 8 || field == 9) && value[13])
       value -= 1 << 14;
     return value;
+  endfunction
+
+  function automatic logic [63:0] field_mask(int field);
+    int lsb [11] = '{0, 3, 9, 12, 15, 16, 17, 19, 23, 37, 51};
+    int width [11] = '{3, 6, 3, 3, 1, 1, 2, 4, 14, 14, 13};
+    return ((64'd1 << width[field]) - 1) << lsb[field];
+  endfunction
+
+  function automatic bit field_defined(logic [63:0] care, int field);
+    return (care & field_mask(field)) == field_mask(field);
+  endfunction
+
+  function automatic bit agrees_with(logic [63:0] actual, int index);
+    return ((actual ^ dec_expected[index]) & dec_care[index]) == '0;
   endfunction
 
   function automatic string field_name(int field);
@@ -305,6 +354,15 @@ module skip_engine_tb;
     path = {dir, "/dec.hex"};
     check_length(path, dec_count[part], DEC_CAPACITY - dec_base[part]);
     $readmemh(path, dec_expected, dec_base[part]);
+
+    // Decision fields that the case leaves undefined are cleared in care.hex
+    path = {dir, "/care.hex"};
+    for (int k = 0; k < dec_count[part]; k++)
+      dec_care[dec_base[part] + k] = '1;
+    if (count_lines(path) >= 0) begin
+      check_length(path, dec_count[part], DEC_CAPACITY - dec_base[part]);
+      $readmemh(path, dec_care, dec_base[part]);
+    end
   endtask
 
   // Walk the issue order of every row found in the descriptors. This marks the
@@ -374,6 +432,8 @@ module skip_engine_tb;
         continue;
 
       map_row(part, ctus, rows, 1'b0);
+      if (rows < MAX_ROWS)
+        row_end[part][rows] = map_decision;
       if (rows == 0 && (ctus != row0_ctus[part] || 64 * ctus != row0_decisions[part]))
         finish_fail($sformatf("%s: first row has %0d CTUs, meta.hex says %0d CTUs and %0d decisions",
                               case_dir[part], ctus, row0_ctus[part], row0_decisions[part]));
@@ -429,8 +489,10 @@ module skip_engine_tb;
     workload_mode = (test_name == "workload");
     stall_mode = (test_name == "stalls");
     reset_mode = (test_name == "reset");
-    if (!(workload_mode || stall_mode || reset_mode || test_name == "config" || test_name == "slots" ||
-          test_name == "clamp" || test_name == "bottom" || test_name == "zero"))
+    short_mode = (test_name == "short_vectors");
+    scan_mode = (test_name == "scan_shift");
+    if (!(workload_mode || stall_mode || reset_mode || short_mode || scan_mode || test_name == "config" ||
+          test_name == "slots" || test_name == "clamp" || test_name == "bottom" || test_name == "zero"))
       finish_fail($sformatf("unknown test %s", test_name));
 
     for (int k = 0; k < test_name.len(); k++)
@@ -450,12 +512,18 @@ module skip_engine_tb;
       parts = 2;
       load_case({case_root, "/pre"}, 0);
       load_case(case_root, 1);
+    end else if (scan_mode) begin
+      parts = 2;
+      load_case({case_root, "/a"}, 0);
+      load_case({case_root, "/b"}, 1);
     end else begin
       parts = 1;
       load_case(case_root, 0);
     end
     for (int g = 0; g < parts; g++)
       map_case(g);
+    if (scan_mode && (row_count[0] < 2 || row_count[1] < 2))
+      finish_fail("each part of the scan case needs at least two whole rows");
 
     cycle_cap = 100000;
     for (int g = 0; g < parts; g++)
@@ -503,6 +571,14 @@ module skip_engine_tb;
     if (reset_mode)
       choose_cut();
 
+    judging = 1'b1;
+    shift_state = SCAN_TRAFFIC;
+    shifts_done = 0;
+    shift_left = 0;
+    scan_reset_left = 0;
+    if (scan_mode)
+      plan_shift();
+
     mid_sampled = 1'b0;
     mid_readies = '0;
     next_ctu = 0;
@@ -545,15 +621,16 @@ module skip_engine_tb;
     end
   endtask
 
-  task automatic report_mismatch(logic [63:0] expected, logic [63:0] actual);
+  task automatic report_mismatch(logic [63:0] expected, logic [63:0] care, logic [63:0] actual);
     string differing = "";
     string line;
     $display("decision %0d of %0d taken at the end of cycle %0d", dec_next - dec_base[active_part], dec_count[active_part], cycle);
     $display("  %s%s%s", pad("field", 10), pad("expected", 12), "actual");
     for (int f = 0; f < 11; f++) begin
       bit differs;
-      differs = field_value(expected, f) != field_value(actual, f);
-      line = {pad(field_name(f), 10), pad($sformatf("%0d", field_value(expected, f)), 12),
+      differs = field_defined(care, f) && field_value(expected, f) != field_value(actual, f);
+      line = {pad(field_name(f), 10),
+              pad(field_defined(care, f) ? $sformatf("%0d", field_value(expected, f)) : "undefined", 12),
               $sformatf("%0d", field_value(actual, f))};
       if (differs)
         line = {pad(line, 34), "<<"};
@@ -565,7 +642,7 @@ module skip_engine_tb;
     end
     if (have_last_taken && actual == last_taken)
       finish_fail($sformatf("decision %0d repeats the previous one (%s)", dec_next - dec_base[active_part], decode(actual)));
-    if (dec_next + 1 < dec_end && actual == dec_expected[dec_next + 1])
+    if (dec_next + 1 < dec_end && agrees_with(actual, dec_next + 1))
       finish_fail($sformatf("decision %0d is missing, the next one came in its place", dec_next - dec_base[active_part]));
     finish_fail($sformatf("decision %0d of %s differs in %s", dec_next - dec_base[active_part], case_dir[active_part], differing));
   endtask
@@ -573,8 +650,8 @@ module skip_engine_tb;
   task automatic take_decision();
     if (dec_next >= dec_end)
       finish_fail($sformatf("extra decision after the last expected one: %s", decode(dec_data)));
-    if (dec_data != dec_expected[dec_next])
-      report_mismatch(dec_expected[dec_next], dec_data);
+    if (!agrees_with(dec_data, dec_next))
+      report_mismatch(dec_expected[dec_next], dec_care[dec_next], dec_data);
     if (active_part == 0 && dec_next - dec_base[0] == row0_decisions[0] - 1)
       row_end_cycle = cycle;
     last_taken = dec_data;
@@ -604,7 +681,7 @@ module skip_engine_tb;
     in_reset = reset_now;
     beat_lost = (rst_n == 1'b0);
 
-    if (cycle >= 1)
+    if (cycle >= 1 && judging)
       check_outputs(in_reset);
 
     // A beat taken at an edge that sees rst_n low is lost with the engine's traffic
@@ -612,7 +689,7 @@ module skip_engine_tb;
     fire[SRC] = src_valid && src_ready;
     fire[FILL] = fill_valid && fill_ready;
     for (int s = 0; s < 3; s++) begin
-      taken[s] = fire[s] && !beat_lost;
+      taken[s] = fire[s] && !beat_lost && judging;
       if (taken[s])
         take_beat(s);
     end
@@ -625,12 +702,16 @@ module skip_engine_tb;
 
     if (tail_started && dec_valid)
       finish_fail($sformatf("extra decision offered after the last expected one: %s", decode(dec_data)));
-    if (dec_valid && dec_ready)
+    if (judging && dec_valid && dec_ready)
       take_decision();
-    held_valid = dec_valid && !dec_ready;
+    held_valid = judging && dec_valid && !dec_ready;
     held_data = dec_data;
 
-    silence++;
+    silence = judging ? silence + 1 : 0;
+    if (silence > SILENCE_LIMIT && dec_next < dec_end)
+      finish_fail($sformatf("no decision for %0d cycles while block (%0d, %0d) of slot %0d is due", SILENCE_LIMIT,
+                            8 * field_value(dec_expected[dec_next], 1) + field_value(dec_expected[dec_next], 2),
+                            field_value(dec_expected[dec_next], 3), field_value(dec_expected[dec_next], 0)));
     if (silence > SILENCE_LIMIT)
       finish_fail($sformatf("no decision for %0d cycles", SILENCE_LIMIT));
     if (cycle > cycle_cap)
@@ -645,8 +726,8 @@ module skip_engine_tb;
 
   // Driving in the middle of each cycle
 
-  task automatic switch_to_post();
-    active_part = 1;
+  task automatic start_part(int part);
+    active_part = part;
     for (int s = 0; s < 3; s++) begin
       offer[s] = 1'b0;
       taken[s] = 1'b0;
@@ -654,11 +735,95 @@ module skip_engine_tb;
     end
     pause_left = 0;
     paused_beat = -1;
-    pre_decisions = dec_next - dec_base[0];
-    dec_next = dec_base[1];
-    dec_end = dec_base[1] + dec_count[1];
+    dec_next = dec_base[part];
+    dec_end = dec_base[part] + dec_count[part];
     have_last_taken = 1'b0;
+    held_valid = 1'b0;
     silence = 0;
+  endtask
+
+  task automatic switch_to_post();
+    pre_decisions = dec_next - dec_base[0];
+    start_part(1);
+  endtask
+
+  // Scan shift control
+
+  task automatic plan_shift();
+    int rows;
+    rows = row_count[active_part] < MAX_ROWS ? row_count[active_part] : MAX_ROWS;
+    shift_after = row_end[active_part][next_random() % (rows - 1)] - TAIL_END - int'(next_random() % TAIL_SPAN);
+    shift_delay = int'(next_random() % SHIFT_DELAY);
+    shift_length = SHIFT_MIN + int'(next_random() % (SHIFT_MAX - SHIFT_MIN + 1));
+  endtask
+
+  task automatic start_shift();
+    if (dec_next >= dec_end)
+      finish_fail($sformatf("shift %0d starts at cycle %0d, after the last decision of its pass", shifts_done + 1, cycle));
+    $display("  shift %0d in cycles %0d to %0d after %0d decisions of %s", shifts_done + 1, cycle,
+             cycle + shift_length - 1, dec_next - dec_base[active_part], case_dir[active_part]);
+    pre_decisions += dec_next - dec_base[active_part];
+    judging = 1'b0;
+    shift_left = shift_length;
+    shift_state = SCAN_SHIFT;
+  endtask
+
+  // A shift leaves every flop with chain data, so nothing is judged from its first cycle until the
+  // reset after it has acted. Each pass after a reset replays the other part from its start.
+  task automatic scan_control();
+    rst_n = 1'b1;
+    scan_en = 1'b0;
+    case (shift_state)
+      SCAN_TRAFFIC: begin
+        if (shifts_done < SCAN_SHIFTS && dec_next - dec_base[active_part] >= shift_after) begin
+          if (shift_delay > 0)
+            shift_delay--;
+          else
+            start_shift();
+        end
+      end
+      SCAN_RESET: begin
+        // rst_n rises in the last reset cycle, so traffic resumes one cycle later
+        if (scan_reset_left == 0) begin
+          shift_state = SCAN_RESUME;
+        end else begin
+          rst_n = 1'b0;
+          scan_reset_left--;
+        end
+      end
+      SCAN_RESUME: begin
+        shifts_done++;
+        start_part(shifts_done % 2);
+        plan_shift();
+        judging = 1'b1;
+        shift_state = SCAN_TRAFFIC;
+      end
+      default: ;
+    endcase
+
+    if (shift_state == SCAN_SHIFT && shift_left == 0) begin
+      shift_state = SCAN_RESET;
+      scan_reset_left = SCAN_RESET_CYCLES - 1;
+      rst_n = 1'b0;
+    end else if (shift_state == SCAN_SHIFT) begin
+      scan_en = 1'b1;
+      scan_in = next_random();
+      shift_left--;
+    end
+  endtask
+
+  task automatic idle_cycle();
+    logic [511:0] noise;
+    noise = random_wide();
+    for (int s = 0; s < 3; s++)
+      offer[s] = 1'b0;
+    desc_valid = 1'b0;
+    src_valid = 1'b0;
+    fill_valid = 1'b0;
+    desc_data = noise[127:0];
+    src_data = noise[255:128];
+    fill_data = noise;
+    dec_ready = chance(50);
   endtask
 
   task automatic new_phase();
@@ -724,6 +889,8 @@ module skip_engine_tb;
     // Reset control
     if (cycle < STARTUP_RESET_CYCLES) begin
       rst_n = 1'b0;
+    end else if (scan_mode) begin
+      scan_control();
     end else if (reset_mode && mid_reset_state == RESET_PENDING && cut_last_cycle >= 0
                  && cycle == cut_last_cycle + CUT_DELAY) begin
       if (cut_last_cycle - cut_first_cycle != 3)
@@ -746,11 +913,16 @@ module skip_engine_tb;
       rst_n = 1'b1;
     end
 
+    if (!judging) begin
+      idle_cycle();
+      return;
+    end
+
     // Traffic rates
-    if (workload_mode || reset_mode) begin
+    if (workload_mode || reset_mode || short_mode || scan_mode) begin
       for (int s = 0; s < 3; s++)
         offer_percent[s] = 100;
-      ready_percent = workload_mode ? 100 : 60;
+      ready_percent = reset_mode ? 60 : 100;
     end else begin
       if (phase_left == 0)
         new_phase();
@@ -819,6 +991,9 @@ module skip_engine_tb;
         finish_fail($sformatf("%0d cycles a CTU in the middle of the row, more than %0d", per_ctu, CTU_CYCLES));
     end
 
+    if (scan_mode)
+      $display("  %0d shifts, each followed by a reset, then %0d decisions of %s", shifts_done, dec_count[active_part],
+               case_dir[active_part]);
     if (reset_mode)
       $display("  reset in cycles %0d to %0d after %0d decisions of %s, then %0d decisions of %s",
                mid_reset_cycle + 1, mid_reset_cycle + mid_reset_length, pre_decisions, case_dir[0],
@@ -840,8 +1015,9 @@ module skip_engine_tb;
   initial begin
     setup();
     next_edge_ns = 0.0;
+    half_period_ns = period_ns / 2.0;
     forever begin
-      next_edge_ns += period_ns / 2.0;
+      next_edge_ns += half_period_ns;
       #(next_edge_ns - $realtime);
       sample_cycle();
       clk = 1'b1;
@@ -851,15 +1027,16 @@ module skip_engine_tb;
         tail_left--;
         if (tail_left == 0)
           finish_pass();
-      end else if (dec_next == dec_end && active_part == parts - 1) begin
+      end else if (dec_next == dec_end && (scan_mode ? shifts_done == SCAN_SHIFTS : active_part == parts - 1)) begin
         tail_started = 1'b1;
         tail_left = TAIL_CYCLES;
       end
 
-      next_edge_ns += period_ns / 2.0;
+      next_edge_ns += half_period_ns;
       #(next_edge_ns - $realtime);
       drive_cycle();
       clk = 1'b0;
+      half_period_ns = scan_en ? SHIFT_PERIOD_NS / 2.0 : period_ns / 2.0;
     end
   end
 
