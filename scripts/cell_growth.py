@@ -27,6 +27,7 @@ KINDS = [
     ("hold buffers", lambda name, master, clock: re.fullmatch(r"hold\d+", name)),
     ("slew and wire repair", lambda name, master, clock: re.fullmatch(r"(wire|max_length|load_slew)\d+", name)),
     ("setup repair", lambda name, master, clock: re.fullmatch(r"(rebuffer|split|clone)\d+", name)),
+    ("placement repair", lambda name, master, clock: re.fullmatch(r"place\d+", name)),
 ]
 
 

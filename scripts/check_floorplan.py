@@ -276,13 +276,13 @@ def macros(start, placed):
 
 def buffer_output(iterm):
     inst = iterm.getInst()
-    if inst.getMaster().getName().startswith("BUF") and iterm.getMTerm().getName() == "A":
+    if inst.getMaster().getName().startswith(("BUF", "HB")) and iterm.getMTerm().getName() == "A":
         return inst.findITerm("Y").getNet()
     return None
 
 
 def stops(net, kinds):
-    # Scan inputs and ports reached from a net, through buffers only
+    # Scan inputs and ports reached from a net, through buffers and hold cells only
     found = []
     for iterm in net.getITerms():
         if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDFH"):
