@@ -194,11 +194,11 @@ set_routing_layers -signal M2-M8
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.62478E-01
 
 # Balance
-# The registers of the copy see their clock 460.1 ps after its clk pin at SS on average
-# (release 1.1, Integration notes, Clock and timing). Delay buffers go in front of each
+# The registers of the copy see their clock 414.9 ps after its clk pin at SS on average
+# (release 1.1.1, Integration notes, Clock and timing). Delay buffers go in front of each
 # side's tree until the mean arrival of its registers is within half a buffer of that,
 # timed on the global route.
-set copy_latency 460.1
+set copy_latency 414.9
 foreach side {west east} {
   set step($side) 24.0
   set added($side) 0

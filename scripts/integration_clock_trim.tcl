@@ -12,7 +12,7 @@ source flow/wire_rc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set registered u_engine_0
-set copy_latency 460.1
+set copy_latency 414.9
 set failures {}
 
 create_clock -name clk -period 937.5 [get_ports clk]
