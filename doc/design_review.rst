@@ -250,8 +250,8 @@ C3 and R8.
      - high
      - The lever was not used. Hold buffers are counted by group and in
        total, where the input and memory groups would show such a move.
-     - T2 and R11 (hold buffers by group at clock repair, global route and
-       the final database)
+     - T2, R11 and R12 (hold buffers by group at clock repair, global route
+       and the final database)
    * - H3
      - Chain leaves ordered by arrival across a band split near the root, so
        CRPR credits little, each step needs about two buffers, and hops of
@@ -260,8 +260,8 @@ C3 and R8.
      - The restitch visits the leaves depth first along the tree, later
        siblings first, and the flops of a leaf nearest first, and keeps each
        chain's first and last flop.
-     - T2 and R11 (leaf changes, shared clock nets per change, chain length,
-       shift-path hold buffers, setup at SS)
+     - T2, R11 and R12 (leaf changes, shared clock nets per change, chain
+       length, shift-path hold buffers, setup at SS)
    * - H4
      - Flat and alone compared worst against worst is no loss, CRPR off shows
        a false loss, and the ``clk`` pin's slew is what remains.

@@ -185,10 +185,10 @@ Legal origins above. The abstract has no obstruction on M8 and M9 besides
 these pins, so the top grid and top-level wires can use the space between
 them. The static drop limit of 2% for each rail is shared between the block
 and the top level, since the drops add. The block's own share, fed ideally over its 11 M9 pin
-shapes of each rail at the workload's power (59.7 mW at TT), is 1.45% on VDD
-(10.1 mV) and 1.34% on VSS in release 1.0 (run R6), and 1.05% (7.38 mV)
-and 0.93% in release 1.1 (run R8), which leaves the top level at least
-0.55%.
+shapes of each rail at the workload's power (59.2 mW at TT), is 1.11% on VDD
+(7.75 mV) and 0.93% on VSS in release 1.1.1 (run R12), which leaves the top
+level at least 0.89%. Release 1.1 (run R8) had 1.05% and 0.93%, release 1.0
+(run R6) 1.45% and 1.34%.
 
 Clock and timing
 ----------------
@@ -197,17 +197,19 @@ Clock and timing
 into a register and every output comes from one, except ``dec_ready``, which
 acts in the cycle it is seen. The port budgets are counted from the mean clock
 arrival at the block's registers, so the top level balances its clock to that
-mean. On release 1.1's layout (run R8, extracted) the registers' clock
-arrives 460.1 ps after ``clk`` on average at SS (430.1 to 525.7 ps) and
-274.5 ps at FF (250.3 to 319.5 ps), and the port registers lie within -28.3
-to +18.0 ps of that mean (``scripts/clock_report.tcl``). Release 1.0 (run
-R6) had 450.6 and 275.3 ps. The timing views carry this latency in
-their arcs.
+mean. On release 1.1.1's layout (run R12, extracted) the registers' clock
+arrives 414.9 ps after ``clk`` on average at SS (359.0 to 496.2 ps) and
+247.6 ps at FF (211.7 to 295.4 ps), and the port registers lie within -25.0
+to +23.1 ps of that mean (``scripts/clock_report.tcl``). Release 1.1 (run
+R8) had 460.1 and 274.5 ps, release 1.0 (run R6) 450.6 and 275.3 ps, so a
+top level balanced to an earlier release must be balanced again. The
+timing views carry this latency in their arcs.
 
-Hold inside the block has 1.05 ps of margin at FF, beyond the
-specification's 10 ps hold uncertainty, 20.2 ps at SS and 12.0 ps at TT
-(sign-off of run R8, the block alone with a BUFx4 driving ``clk``). Release
-1.2's flow keeps 5 ps at FF (the plan, Hold margin).
+Hold inside the block has 5.12 ps of margin at FF, beyond the
+specification's 10 ps hold uncertainty, 26.6 ps at SS and 17.9 ps at TT
+(sign-off of run R12, the block alone with a BUFx4 driving ``clk``), which
+meets the 5 ps that the flow keeps at FF (the plan, Hold margin). Release
+1.1 had 1.05 ps at FF.
 
 Run F1 timed the layout of release 1.1's flow flat in the four-copy trial top
 and alone, in one session from the same SPEF, endpoint by endpoint. Inside
@@ -216,12 +218,17 @@ within 0.01 ps, with the top's clock 80 to 198 ps late at the copies' pins at
 FF and a slew of 12.3 ps at FF and 17.8 ps at SS there (alone, 15.6 and
 29.4 ps). The top's clock path is common to every path inside a copy, and
 CRPR gives its derate back, so the block's own margin holds for a ``clk``
-slew between those values. A slower edge was not timed.
+slew between those values. A slower edge was not timed. Run F2 timed
+release 1.1.1's layout (run R12) the same way, with the same result inside
+every copy, and a slew of 9.2 ps at FF and 14.9 ps at SS at the copies'
+pins (alone, 11.7 and 23.2 ps).
 
 At the ports the Liberty views are optimistic. In F1 the port paths of one
 copy, timed flat, were worse than the same paths timed with the views in the
 copy's place, in setup and in hold. In hold at FF the inputs lost 8 to 33 ps
-and the outputs 13 to 45 ps, and at SS up to 62 and 75 ps. With the top's
+and the outputs 13 to 45 ps, and at SS up to 62 and 75 ps. On release
+1.1.1's layout (run F2) the inputs lost 9.0 to 17.3 ps and the outputs 10.4
+to 20.4 ps in hold at FF. With the top's
 derate on the view's cell the outputs' gap about halves, and the inputs' does
 not change. ``write_timing_model`` ignores ``set_timing_derate`` (OpenROAD
 issue 4359), so the views are written without OCV: the top must derate the
@@ -257,7 +264,8 @@ clock arcs and the hold checks, and take about as much off the setup checks
 on each data input had held the inputs' hold constraints 2.4 to 11.5 ps too
 low at FF and 4.9 to 29.8 ps too low at SS (run V1); the views of release 1.0
 and those first committed from R7 carry that error, and the views committed
-since commit adec6f0 (release 1.1's are from run R8) do not. The views committed under ``views/`` are built
+since commit adec6f0 (release 1.1's are from run R8, release 1.1.1's from
+run R12) do not. The views committed under ``views/`` are built
 from the layout of the release named in the README. Release 1.0's views are
 those of its commit.
 

@@ -1,14 +1,101 @@
+Release 1.1.1
+=============
+
+Release 1.1.1 mends two RTL defects of release 1.1 and is laid out with the
+flow prepared for release 1.2. Its layout is run R12: ``make final views
+THREADS=8`` from an empty build folder in a clean clone at commit
+``08765c1``, the views committed at ``c00de16``, and ``make signoff RECORD=1
+THREADS=8`` on that layout, which gives SIGNOFF PASS (29 groups, pending
+list empty). The project's own checks pass on it at commit ``21b10f0``. The
+abstract LEF is equal to release 1.1's, and the Liberty views are new.
+
+What changed from release 1.1
+-----------------------------
+
+- A CTU other than the first of its row that is sent with fewer than 16
+  vector beats no longer stalls the engine. Its vector run closes when the
+  next header reaches the head of the descriptor port's buffer, and the
+  missing vectors are undefined (Interface, Descriptor stream). In release
+  1.1 the run closed only when that header was taken, which waited for a
+  slot that frees after this CTU's blocks.
+- The RTL's assertions are off while ``scan_en`` is high and from a shift
+  until a reset has acted, so an RTL simulation that shifts in mid-traffic
+  stops on no assertion.
+- The bench has two more runs, ``short_vectors`` and ``scan_shift``, which
+  fail on release 1.1's RTL.
+- The flow is the one prepared for release 1.2 (below): hold repair with the
+  RVT hold cells, the depth-first restitch, the constraints sourced after
+  the parasitics, 5 ps of hold kept at FF, the ECO keeping the clock tree's
+  rule on the clock nets it routes again, and stages run from a fixed
+  scratch folder.
+- The Interface says what the ports do where it was wrong or silent: the
+  header that waits in the port's buffer, nine decisions held, the readies
+  of an idle engine, and a row's cycle count.
+
+Results
+-------
+
+========================= ================================== =================
+Item                      Release 1.1.1, run R12 (1.1, R8)   Limit
+========================= ================================== =================
+setup, SS                 +20.6 ps (+27.3 ps)                0
+hold, FF / SS / TT        +5.12 / +26.6 / +17.9 ps           0
+                          (+1.05 / +20.2 / +12.0 ps)
+hold buffers              3,174 (7,971 in R10, 1.1's flow)   --
+clock slew, TT            50.3 ps (53.1 ps)                  60 ps
+port skew, SS             25.0 ps (28.3 ps)                  46.9 ps
+memory clocks, SS         -20.0 to +18.5 ps                  30 ps
+static drop, VDD / VSS    1.11% / 0.93% (1.05% / 0.93%)      2%
+placed cells              65,373 (70,143)                    about 50,000
+cell area                 10,286.8 um2 (10,536.7 um2)        --
+SLVT share                5.9% (6.6%)                        32%
+power, workload at TT     59.2 mW (59.6 mW)                  reported
+router's final count      0 in the route and both ECO rounds 0
+========================= ================================== =================
+
+Figures through the memories rest on their typical-only timing views and on
+their Liberty power, so they are estimates. The before-and-after table is in
+runs/r12_descriptor_scan_fix.rst.
+
+What was run and what was not
+-----------------------------
+
+R12 ran every stage once, the whole ``signoff`` command, and the project's
+own checks. Inside ``make signoff`` the floorplan check failed on the hold
+cells at the chains' first steps, which it did not follow; the check was
+fixed at ``21b10f0`` and then passed with the other four. No second run
+repeated the layout, and no single ``make signoff RECORD=1`` from an empty
+build folder was made at the release commit. ``make integration`` passes on
+the committed abstract. Sign-off's DRC read 92 of the die's 456 windows,
+and 48,443 markers in 17 rules that stock blocks break too were not judged.
+Timed flat in the four-copy trial top (run F2), every endpoint inside every
+copy equals the block alone within 0.01 ps, in both modes at SS and FF. The
+trial top is a stand-in with no logic of its own, and crosstalk was not
+timed.
+
+Known weaknesses
+----------------
+
+- The Liberty views are written without OCV and are optimistic at the ports:
+  timed flat, the port paths lose up to 20.4 ps of hold at FF against the
+  views (run F2). The top level must derate the view's cell and time the ports
+  flat (Integration notes, Clock and timing).
+- Setup at SS has 20.6 ps, 6.7 ps less than release 1.1.
+- The monitor's pins and current are assumptions (Integration notes,
+  Monitor pins and supply).
+
 Release 1.2 (in progress)
 =========================
 
-Release 1.2 keeps release 1.1's RTL, netlist, outline, constraints and
-limits, and changes the flow after detailed placement. It is not signed off
-and has no release run yet.
+Release 1.2 is to keep release 1.1's outline, constraints and limits and
+change the flow after detailed placement. Release 1.1.1 is laid out with
+that flow, which has these parts.
 
 - Hold is repaired with the RVT hold cells ``HB1xp67`` to ``HB4xp67``, freed
   for hold repair only, with ``BUFx2`` for what they leave (trials T1, T2).
 - The scan chains are restitched depth first along the clock tree, and keep
-  their first and last flop (T2).
+  their first and last flop. A clock net that drives flops and further
+  buffers gives its own flops first.
 - The repair stages source the constraints after the parasitics, so the
   port budgets count from a reference register picked on the clock's wires.
 - The block keeps 5 ps of hold at FF beyond the uncertainty, the plan's
@@ -22,14 +109,12 @@ and has no release run yet.
 - ``make integration`` gives the trial top a clock and port registers, and
   ``make flat-timing`` times the copies flat (run F1).
 
-The first full run of the flow, R11, is not a release. Its restitch left
-nine flops off the scan chains (caught by the scan flush and the floorplan
-check, fixed since and not rerun), and its hold at FF, +2.5 ps, misses the
-block's 5 ps margin, since the last ECO round's own reroute cost about 3 ps.
-It otherwise passed 28 of sign-off's 30 groups with setup +26.0 ps, 3,205
-hold buffers (7,971 in release 1.1's flow), 65,329 placed cells, 10,281 um2
-and 59.3 mW (runs/r11_release_1_2_trial.rst). The Liberty views are written
-without OCV and are optimistic at the ports (run F1).
+The first full run of the flow, R11, left nine flops off the scan chains
+(fixed since) and ended at +2.5 ps of hold at FF. R12, with release 1.1.1's
+RTL, ended at +5.12 ps with 3,174 hold buffers, 65,373 placed cells and
+59.2 mW. Release 1.2 is not made: the views still lack OCV at the ports
+(run F1), and no single release run from an empty build folder has been
+made of it.
 
 Release 1.1
 ===========

@@ -40,6 +40,8 @@ T1    (draft)   global route    --        --          +6.3      0        --    -
 T2    b569b64   global route    +27.0     0           +13.0     0        --    --         65,181  hold buffers 3,042 against R10's 7,946 at global route
 R11   2b5facd   GDS, sign-off   +26.0     0           +2.5 (FF) 0        0     22,850     65,329  hold cells, new restitch; 9 flops off the chains; FAIL rebuilt, record, own checks
 D2    575a8b5   clock tree      --        --          --        --       --    --         --      no repeat in one checkout at 2 threads; fixed stage folder, one thread (2b5facd)
+R12   08765c1   GDS, sign-off   +20.6     0           +5.12(FF) 0        0     22,856     65,373  descriptor and assertion mend; views at c00de16; PASS, own checks pass (21b10f0)
+F2    530c8d9   R12 flat        --        --          --        0        0     --         --      four copies of R12 flat: inside equal to alone within 0.01 ps; ports worse than views
 ===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
 
 Cells are synthesized cells for P1 and placed cells (taps left out) for P2

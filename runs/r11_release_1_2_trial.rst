@@ -85,7 +85,7 @@ were not recorded: the committed views are R8's, and the recorded cell area
 is R8's, 2.4% above this one. The abstract LEF came out equal to the
 committed one.
 
-Two own checks failed, and rightly::
+Two own checks failed::
 
   scan_flush: 9 of 12271 scan flops on no chain, 0 on more than one
   scan_flush: FAIL (1 problems in the netlist, 74 s)
@@ -96,7 +96,10 @@ flops on clock nets that also drive further clock buffers fell out of the
 order and kept their old scan input (chains 4 and 5 came out 1,532 and 1,528
 flops long). Commit 8697bfe visits a net's own flops before the nets below it
 and stops the stage when a chain's order does not hold each of its flops
-once. On R10's clock tree the fixed order holds all 12,271 flops. R11's
+once. On R10's clock tree the fixed order holds all 12,271 flops. The
+floorplan check's line has a cause of its own, found in R12: it followed
+only ``BUF`` cells from ``scan_in``, and each chain's first step holds a
+hold cell (fixed in 21b10f0). R11's
 layout is not usable as a release, and its views were not committed.
 
 Against release 1.1
