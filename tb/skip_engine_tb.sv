@@ -29,7 +29,7 @@ module skip_engine_tb;
   localparam int RING_PAUSE = 40;
 
   // Each scan shift starts up to SHIFT_DELAY cycles after a chosen decision and lasts SHIFT_MIN to
-  // SHIFT_MAX cycles of the 10 ns shift clock, and a reset of SCAN_RESET_CYCLES follows it. The chosen
+  // SHIFT_MAX cycles of the 10 ns shift clock (the last one LONG_SHIFT cycles), and a reset of SCAN_RESET_CYCLES follows it. The chosen
   // decision lies TAIL_END to TAIL_END + TAIL_SPAN - 1 decisions before the end of a row that another
   // row follows. The shift then catches blocks in flight at the row's right edge while the next row's
   // strips are being written, which is where a shifted state is most likely to trip a check.
@@ -42,6 +42,15 @@ module skip_engine_tb;
   localparam int SCAN_RESET_CYCLES = 2;
   localparam int MAX_ROWS = 16;
   localparam real SHIFT_PERIOD_NS = 10.0;
+
+  // The Interface has scan_out low in the RTL; in the final netlist each scan_out ends a scan chain.
+  // The last shift of the scan run lasts LONG_SHIFT cycles, so that its data passes through every
+  // chain of up to CHAIN_MAX flops and leaves LONG_SHIFT - CHAIN_MAX cycles of it to compare at
+  // scan_out. Each scan_out bit must either stay low in every cycle after the first reset, or follow
+  // its scan_in bit through the last shift at a fixed delay of at most CHAIN_MAX cycles, inverted or
+  // not, since every scan flop inverts.
+  localparam int LONG_SHIFT = 2560;
+  localparam int CHAIN_MAX = 2048;
 
   localparam int DESC = 0;
   localparam int SRC = 1;
@@ -186,6 +195,10 @@ module skip_engine_tb;
   int shift_length;
   int shift_left;
   int scan_reset_left;
+  logic [7:0] scan_out_moved;
+  logic [7:0] long_in [LONG_SHIFT];
+  logic [7:0] long_out [LONG_SHIFT];
+  int long_samples;
 
   // Ready stability
   bit mid_sampled;
@@ -576,6 +589,8 @@ module skip_engine_tb;
     shifts_done = 0;
     shift_left = 0;
     scan_reset_left = 0;
+    scan_out_moved = '0;
+    long_samples = 0;
     if (scan_mode)
       plan_shift();
 
@@ -673,6 +688,48 @@ module skip_engine_tb;
     accepted[s]++;
   endtask
 
+  // Samples scan_in and scan_out before each rising edge after the first reset; scan_in is the bit that
+  // the edge shifts in, scan_out the last flop of the chain.
+  task automatic sample_scan();
+    if ($isunknown(scan_out))
+      finish_fail($sformatf("X or Z on scan_out: %b", scan_out));
+    scan_out_moved |= scan_out;
+    if (scan_en && shifts_done == SCAN_SHIFTS - 1 && long_samples < LONG_SHIFT) begin
+      long_in[long_samples] = scan_in;
+      long_out[long_samples] = scan_out;
+      long_samples++;
+    end
+  endtask
+
+  // Judges each scan_out bit at the end of the scan run (see LONG_SHIFT)
+  task automatic check_scan_out();
+    int found;
+    bit inverted;
+    bit same;
+    if (long_samples != LONG_SHIFT)
+      finish_fail($sformatf("the last shift gave %0d samples of scan_out, not %0d", long_samples, LONG_SHIFT));
+    for (int k = 0; k < 8; k++) begin
+      if (!scan_out_moved[k]) begin
+        $display("  scan_out[%0d] low in every cycle after the first reset", k);
+        continue;
+      end
+      found = 0;
+      for (int d = 1; d <= CHAIN_MAX && found == 0; d++) begin
+        inverted = long_out[d][k] ^ long_in[0][k];
+        same = 1'b1;
+        for (int t = d; t < LONG_SHIFT && same; t++)
+          same = (long_out[t][k] == (long_in[t - d][k] ^ inverted));
+        if (same)
+          found = d;
+      end
+      if (found == 0)
+        finish_fail($sformatf("scan_out[%0d] is neither low nor scan_in[%0d] delayed by at most %0d cycles", k, k,
+                              CHAIN_MAX));
+      $display("  scan_out[%0d] follows scan_in[%0d] %0d cycles later%s", k, k, found,
+               inverted ? string'(", inverted") : string'(""));
+    end
+  endtask
+
   task automatic sample_cycle();
     bit in_reset;
     bit beat_lost;
@@ -680,6 +737,9 @@ module skip_engine_tb;
 
     in_reset = reset_now;
     beat_lost = (rst_n == 1'b0);
+
+    if (scan_mode && cycle > STARTUP_RESET_CYCLES)
+      sample_scan();
 
     if (cycle >= 1 && judging)
       check_outputs(in_reset);
@@ -755,6 +815,8 @@ module skip_engine_tb;
     shift_after = row_end[active_part][next_random() % (rows - 1)] - TAIL_END - int'(next_random() % TAIL_SPAN);
     shift_delay = int'(next_random() % SHIFT_DELAY);
     shift_length = SHIFT_MIN + int'(next_random() % (SHIFT_MAX - SHIFT_MIN + 1));
+    if (shifts_done == SCAN_SHIFTS - 1)
+      shift_length = LONG_SHIFT;
   endtask
 
   task automatic start_shift();
@@ -964,6 +1026,8 @@ module skip_engine_tb;
                               names[s], case_dir[active_part]));
     if (reset_mode && !(mid_reset_state == RESET_DONE && post_first_checked && pre_decisions >= 1))
       finish_fail("the reset in mid-row did not take place as planned");
+    if (scan_mode)
+      check_scan_out();
 
     if (workload_mode) begin
       int first;

@@ -90,7 +90,7 @@ R12's final database. Earlier runs' pictures are in `doc/figures/`.*
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | eleven bench runs pass on RTL, among them `short_vectors` and `scan_shift`; gatesim 22 of 22 on the synthesised and final netlists; coverage 100% of lines and branches; mutants 30 of 30 and 20 of 20 in control logic | R12 sign-off | met |
+| Function | bit-exact against the reference model | eleven bench runs pass on RTL, among them `short_vectors` and `scan_shift`; gatesim 22 of 22 on the synthesised and final netlists; coverage 100% of lines and branches; mutants 30 of 30 and 20 of 20 in control logic. The `scan_shift` run's check of `scan_out` came after R12 and passes on RTL only so far (below) | R12 sign-off; `make ci` at the head | met; `scan_out` check open on netlists |
 | RTL to layout | final netlist matches the RTL | rtl (7 of 7) and equiv (6 of 6) pass | R12 sign-off | met |
 | Throughput | at most 384 cycles per CTU | 384 (`row_cycles` 23,093 for 60 CTUs) | R12 sign-off | met |
 | Setup, SS, 937.5 ps | slack >= 0, extracted | +20.6 ps (release 1.1: +27.3 ps); shift mode +5.5 ns | R12 sign-off | met |
@@ -212,6 +212,15 @@ Releases 1.0 (R6) and 1.1 (R9) stay signed off and buildable from their
 commits.
 
 Open or weak, none of them judged by sign-off:
+- the `scan_shift` run judges `scan_out` since the commit after `ff5a72c`:
+  each bit must stay low in every cycle after the first reset (the RTL, as
+  the Interface says) or follow its `scan_in` bit at one fixed delay of at
+  most 2,048 cycles, inverted or not, through the run's last shift, which
+  lasts 2,560 cycles (a final netlist, whose chains hold 1,533 to 1,534
+  flops). It passes on the RTL, fails with `scan_out` tied to 1 in bit 0,
+  and passes on a copy of the RTL whose `scan_out` ends eight stand-in
+  chains of 1,533 and 1,534 inverting flops. It has not yet run in gatesim
+  on the synthesised or final netlist: R12's sign-off predates it.
 - R12 was built by `make final views`, then signed off after its views were
   committed, in the same build folder. One `make signoff RECORD=1` from an
   empty build folder at the release commit, as releases 1.0 and 1.1 had, was
