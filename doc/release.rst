@@ -116,6 +116,13 @@ RTL, ended at +5.12 ps with 3,174 hold buffers, 65,373 placed cells and
 (run F1), and no single release run from an empty build folder has been
 made of it.
 
+After release 1.1.1 the ``scan_shift`` run also judges ``scan_out``: each bit
+stays low (the RTL and the synthesised netlist) or follows its ``scan_in``
+bit at its chain's length through a last shift of 2,560 cycles (the final
+netlist). R13 rebuilt R12's layout from an empty build folder on another
+machine, with views byte for byte R12's, and its sign-off with that bench
+gives SIGNOFF PASS and R12's figures.
+
 Release 1.1
 ===========
 

@@ -42,6 +42,7 @@ R11   2b5facd   GDS, sign-off   +26.0     0           +2.5 (FF) 0        0     2
 D2    575a8b5   clock tree      --        --          --        --       --    --         --      no repeat in one checkout at 2 threads; fixed stage folder, one thread (2b5facd)
 R12   08765c1   GDS, sign-off   +20.6     0           +5.12(FF) 0        0     22,856     65,373  descriptor and assertion mend; views at c00de16; PASS, own checks pass (21b10f0)
 F2    530c8d9   R12 flat        --        --          --        0        0     --         --      four copies of R12 flat: inside equal to alone within 0.01 ps; ports worse than views
+R13   ff5a72c   GDS, sign-off   +20.6     0           +5.12(FF) 0        0     22,856     65,373  R12 rebuilt on another machine, views byte-equal; sign-off at c62f3fb (scan_out check); PASS, own checks pass
 ===== ========= =============== ========= =========== ========= ======== ===== ========== ======= ===================================
 
 Cells are synthesized cells for P1 and placed cells (taps left out) for P2

@@ -19,8 +19,12 @@ the tables below come from R12 (runs/r12_descriptor_scan_fix.rst,
 runs/r12_signoff.txt). Commits after `c00de16` change the documents, the run
 records and the project's own scripts for the floorplan check, the cell
 count and the integration trial's clock, not the RTL, flow or constraints,
-so every stage at the head has R12's inputs. No second run has repeated
-R12.
+so every stage at the head has R12's inputs. Run R13 rebuilt that layout
+from an empty build folder on another machine (`make final views THREADS=8`
+at `ff5a72c`): its views are byte for byte the committed ones, and `make
+signoff RECORD=1 THREADS=8` at `c62f3fb`, whose bench also judges
+`scan_out`, gives SIGNOFF PASS with R12's figures unchanged
+(runs/r13_scan_out_check.rst, runs/r13_signoff.txt).
 
 Release 1.1.1 mends two RTL defects of release 1.1. A CTU other than the
 first of its row that is sent with fewer than 16 vector beats no longer
@@ -90,7 +94,7 @@ R12's final database. Earlier runs' pictures are in `doc/figures/`.*
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | eleven bench runs pass on RTL, among them `short_vectors` and `scan_shift`; gatesim 22 of 22 on the synthesised and final netlists; coverage 100% of lines and branches; mutants 30 of 30 and 20 of 20 in control logic. The `scan_shift` run's check of `scan_out` came after R12 and passes on RTL only so far (below) | R12 sign-off; `make ci` at the head | met; `scan_out` check open on netlists |
+| Function | bit-exact against the reference model | eleven bench runs pass on RTL, among them `short_vectors` and `scan_shift`; gatesim 22 of 22 on the synthesised and final netlists; coverage 100% of lines and branches; mutants 30 of 30 and 20 of 20 in control logic; the `scan_shift` run also judges `scan_out` (low in the RTL and the synthesised netlist, each chain followed at its length in the final netlist) | R12 sign-off; R13 sign-off for the `scan_out` check | met |
 | RTL to layout | final netlist matches the RTL | rtl (7 of 7) and equiv (6 of 6) pass | R12 sign-off | met |
 | Throughput | at most 384 cycles per CTU | 384 (`row_cycles` 23,093 for 60 CTUs) | R12 sign-off | met |
 | Setup, SS, 937.5 ps | slack >= 0, extracted | +20.6 ps (release 1.1: +27.3 ps); shift mode +5.5 ns | R12 sign-off | met |
@@ -193,7 +197,8 @@ database, where bank 1 stood at -32.9 ps).
 ## Closed and open
 
 Figures from run R12 (layout of commit `08765c1`, views and sign-off at
-`c00de16`, own checks at `21b10f0`).
+`c00de16`, own checks at `21b10f0`), repeated unchanged by run R13 (layout
+of `ff5a72c`, sign-off and own checks at `c62f3fb`).
 
 Closed: release 1.1.1, signed off on R12's layout: every check of the
 `signoff` command (SIGNOFF PASS, pending list empty), among them the
@@ -208,23 +213,22 @@ the four-copy integration trial with every monitor net routed and every
 stand-in fed, on the committed abstract. The two RTL defects of release 1.1
 (a short vector run that stalled the row, and assertions that fired in a
 shift) are mended and each has a bench run that fails on release 1.1's RTL.
-Releases 1.0 (R6) and 1.1 (R9) stay signed off and buildable from their
+The `scan_shift` run judges `scan_out` (it fails on an RTL with `scan_out`
+tied to 1 in bit 0) and passes on the RTL and, in R13's gatesim, on both
+netlists. Releases 1.0 (R6) and 1.1 (R9) stay signed off and buildable from their
 commits.
 
 Open or weak, none of them judged by sign-off:
-- the `scan_shift` run judges `scan_out` since the commit after `ff5a72c`:
-  each bit must stay low in every cycle after the first reset (the RTL, as
-  the Interface says) or follow its `scan_in` bit at one fixed delay of at
-  most 2,048 cycles, inverted or not, through the run's last shift, which
-  lasts 2,560 cycles (a final netlist, whose chains hold 1,533 to 1,534
-  flops). It passes on the RTL, fails with `scan_out` tied to 1 in bit 0,
-  and passes on a copy of the RTL whose `scan_out` ends eight stand-in
-  chains of 1,533 and 1,534 inverting flops. It has not yet run in gatesim
-  on the synthesised or final netlist: R12's sign-off predates it.
+- the `scan_shift` run's check of `scan_out` (commit `c62f3fb`) allows
+  chains of at most 2,048 flops, a constant of the bench; a layout with a
+  longer chain fails the run. Sign-off's `equiv` and `rtl` checks do not
+  compare `scan_out`, so this run is the only check of it on the RTL.
 - R12 was built by `make final views`, then signed off after its views were
-  committed, in the same build folder. One `make signoff RECORD=1` from an
-  empty build folder at the release commit, as releases 1.0 and 1.1 had, was
-  not made, so no second run has shown that R12's layout repeats.
+  committed, in the same build folder, and R13 the same way (`make final
+  views` at `ff5a72c`, `make signoff` at `c62f3fb`). One `make signoff
+  RECORD=1` from an empty build folder at one commit, as releases 1.0 and
+  1.1 had, was not made. R13 did show that R12's layout repeats on another
+  machine, as far as the views and sign-off figures go.
 - the top level was timed only as a stand-in. In the four-copy trial top
   (run F2, on R12's layout) every endpoint inside every copy equals the
   block alone within 0.01 ps in both modes at SS and FF, and the port paths
@@ -257,8 +261,9 @@ Open or weak, none of them judged by sign-off:
 - repeatability: the stages run from a fixed scratch folder with a fixed
   environment, and detailed placement, the clock tree and clock repair on
   one thread; four checkouts gave equal clock tree databases (run D2). The
-  later stages keep `THREADS` and were not shown to repeat across
-  checkouts. The placed database of `make ci` at six threads gave R12's
+  later stages keep `THREADS`; at eight threads R13 repeated R12's views
+  byte for byte on another machine, while the final databases were not
+  compared directly (R12's is gone). The placed database of `make ci` at six threads gave R12's
   placement slack (+3.04 ps).
 - size: 65,373 placed cells against the requirements' estimate of about
   50,000.
